@@ -1,0 +1,439 @@
+==================================
+Zosma-GW gateway stage: specification
+==================================
+
+Zosma-GW (`srv6_gateway`) is the Geneve-to-SRv6 stage of one switch pipeline. Each lane takes the
+first 40 bytes of a Geneve header (the 8-byte base header and up to 32 option bytes) with 64 bits
+of metadata, looks the VNI up in a four-way hashed map, walks the option chain against the
+policy's selectors, and sends out an outer IPv6 header and a Segment Routing Header (SRH) in two
+512-bit beats. The parser abuts the south edge and the deparser sits across a channel to the
+north. The deparser's payload delay line fixes the header latency at 13 cycles.
+
+The block is one flat level in ASAP7 at 741 ps (1.35 GHz). It is built in two revisions from one
+RTL tree. The ``base`` revision copies up to two matched options into SRH TLVs. The ``final``
+revision adds a third TLV through the fourth selector and is chosen by the define
+``SRH_THIRD_TLV``. Ports, pins, outline, latency and limits are the same in both.
+
+The ports and registers are listed in the interface description (*Zosma-GW interface*). This
+document gives the behaviour behind them, the floorplan and the clocking.
+
+Size and throughput
+===================
+
+The parameter ``LANES`` sets the number of lanes (default 4, legal 2 to 5). Each lane accepts at
+most one header every two cycles, so four lanes carry 2 x 1.35 G = 2.7 G headers/s. A minimum
+Geneve-over-IPv6 frame on a 3.2 Tb/s pipeline arrives at about 2.6 G frames/s, so the block keeps
+up with line rate with a small margin.
+
+Every accepted header gives exactly one two-beat output, in order. A header whose VNI misses, or
+whose options are malformed, is flagged in the output metadata and never dropped, so the
+deparser's delay line stays aligned.
+
+Header input
+============
+
+One beat carries one header. ``hdr_in_tdata`` holds the window with byte ``i`` in bits
+``[8i+7:8i]`` (AXI4-Stream byte order, byte 0 first on the wire). Multi-byte fields are
+big-endian within the byte sequence.
+
+.. list-table:: Geneve window (bytes)
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0
+     - Ver (bits 7:6), Opt Len (bits 5:0, in 4-byte units)
+   * - 1
+     - O, C, reserved (ignored)
+   * - 2, 3
+     - Protocol Type
+   * - 4 to 6
+     - VNI
+   * - 7
+     - reserved (ignored)
+   * - 8 to 39
+     - option bytes, then any payload bytes
+
+Each option starts with a 4-byte header: Option Class (bytes 0 and 1), Type (byte 2, bit 7 is the
+critical bit) and Length (byte 3, bits 4:0, data length in 4-byte units; bits 7:5 are ignored).
+The option's data follows the header.
+
+.. list-table:: Input metadata (``hdr_in_tuser``, 64 bits a lane)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - inner length: bytes that follow the Geneve header in the frame
+   * - 23:16
+     - traffic class for the outer header
+   * - 43:24
+     - flow hash, the flow label when no option gives one
+   * - 63:44
+     - context, passed to the output unchanged
+
+Option walker
+=============
+
+The walker follows the option chain from byte 8. Let ``L = 4 x Opt Len`` be the length of the
+options area. Options are examined in chain order, at most eight of them, while the next option
+starts before byte ``8 + min(L, 32)``. An option of length field ``n`` occupies ``4 + 4n`` bytes
+starting at offset ``p``.
+
+- If ``p + 4 + 4n > 8 + L`` the option overruns the options area. The header is flagged
+  *malformed*, the option never matches, and the walk stops.
+- Otherwise, if ``p + 4 + 4n > 40`` the option crosses the end of the window. The header is
+  flagged *truncated*, the option never matches, and the walk stops.
+- Otherwise the option is *complete* and the walk goes on at ``p + 4 + 4n``.
+
+A header with ``L > 32`` is flagged truncated, since options lie beyond the window. A header with
+``Ver`` other than 0 is flagged malformed and is otherwise processed as usual. Bytes after the
+options area are not read. A zero-length option (``n = 0``) is a complete option of four bytes.
+
+Example: Opt Len = 6 (``L = 24``). An option of length 2 at byte 8 ends at 20, one of length 0
+at 20 ends at 24, and an option of length 3 at 24 would end at 40 > 32, so it is malformed and
+the header carries two complete options.
+
+Selectors
+---------
+
+The policy's class-map entry holds four 32-bit selectors. A selector is *valid* when its TLV type
+byte is not zero. A complete option *matches* a valid selector when its Option Class and its
+whole Type byte (critical bit included) equal the selector's.
+
+.. list-table:: Selector roles
+   :header-rows: 1
+
+   * - selector
+     - base
+     - final
+   * - 0
+     - first SRH TLV
+     - first SRH TLV
+   * - 1
+     - second SRH TLV
+     - second SRH TLV
+   * - 2
+     - flow label
+     - flow label
+   * - 3
+     - recognition only
+     - third SRH TLV
+
+TLV selectors take options in the order 0, 1, 3. Each takes the first matching complete option
+in chain order that no lower TLV selector has taken, so one option never fills two TLVs. The
+flow-label selector takes the first matching complete option with a length of at least one
+(four data bytes); it is independent of the TLV selectors. The flow label is then bits 19:0 of
+the option's first data word (big-endian), otherwise the flow hash of the metadata.
+
+A complete option with the critical bit set whose class and type match no valid selector (all
+four count, whatever the revision) flags the header *critical option unknown*.
+
+VNI resolver
+============
+
+The VNI map has four ways of 256 entries. Way ``w`` is indexed by a hash of the 24-bit VNI
+``v``:
+
+``h_w(v) = v[7:0] ^ rotl8(v[15:8], w + 1) ^ rotl8(v[23:16], (2w + 3) mod 8)``
+
+where ``rotl8(x, k)`` rotates a byte left by ``k`` bits. For example, ``v = 0x000100`` gives
+``h_0 = 0x02``, ``h_1 = 0x04``, ``h_2 = 0x08`` and ``h_3 = 0x10``.
+
+.. list-table:: VNI map entry (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - valid
+   * - 62:39
+     - VNI tag
+   * - 38:31
+     - VRF
+   * - 30:23
+     - policy (class-map index)
+   * - 22:15
+     - SID list (index of the four SID banks)
+   * - 14
+     - two carriers (0: one segment, 1: two segments)
+   * - 13:0
+     - reserved, stored and read back, not used
+
+A way hits when its entry is valid and its tag equals the VNI. If several ways hit, the lowest
+way wins. A header that hits no way is a *VNI miss*.
+
+The policy indexes the class map (one 128-bit entry, selector ``s`` in bits ``[32s+31:32s]``:
+class in 31:16, type in 15:8, TLV type in 7:0). The SID list indexes the four SID banks together.
+Banks 0 and 1 give carrier A as the 128-bit big-endian value ``{bank0, bank1}``, and banks 2 and
+3 give carrier B as ``{bank2, bank3}``. Carrier A is the first segment to visit.
+
+SRH assembler
+=============
+
+The output header is the outer IPv6 header (40 bytes) followed by the SRH. With ``n`` segments
+(1 or 2), ``T`` bytes of option TLVs and ``P`` bytes of padding, the SRH has ``8 + 16n + T + P``
+bytes, where ``P`` brings ``T + P`` to a multiple of 8.
+
+Beat 0 has a fixed layout, so every variable offset lies in beat 1:
+
+.. list-table:: Beat 0 (bytes)
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - value
+   * - 0 to 3
+     - Version, Traffic Class, Flow Label
+     - 6, metadata traffic class, flow label from the walker
+   * - 4, 5
+     - Payload Length
+     - SRH length plus inner length, modulo 65,536
+   * - 6
+     - Next Header
+     - 43 (Routing)
+   * - 7
+     - Hop Limit
+     - ``HOP_LIMIT`` register
+   * - 8 to 23
+     - Source Address
+     - ``SRC_ADDR`` registers
+   * - 24 to 39
+     - Destination Address
+     - carrier A
+   * - 40
+     - SRH Next Header
+     - 143 for Protocol Type 0x6558, 4 for 0x0800, 41 for 0x86DD, otherwise 59 and the header is flagged malformed
+   * - 41
+     - Hdr Ext Len
+     - SRH length / 8 - 1
+   * - 42
+     - Routing Type
+     - 4
+   * - 43, 44
+     - Segments Left, Last Entry
+     - ``n - 1``
+   * - 45
+     - Flags
+     - 0
+   * - 46, 47
+     - Tag
+     - 0
+   * - 48 to 63
+     - Segment List[0]
+     - carrier A if ``n = 1``, carrier B if ``n = 2``
+
+Beat 1 holds, from byte 0: Segment List[1] (carrier A) when ``n = 2``, then the TLVs back to back,
+then the padding, then zeros. Each TLV is its selector's TLV type (1 byte), the option's data
+length ``4n`` in bytes (1 byte), and the option's data bytes in order. Padding of one byte is a
+Pad1 (0x00). Padding of 2 to 7 bytes is a PadN: type 4, length ``P - 2``, then ``P - 2`` zero
+bytes.
+
+The TLVs fit in beat 1. Two complete options hold at most 24 data bytes between them (the 32
+option bytes less two headers), a single one 28, so the TLVs need at most 30 bytes. With
+Segment List[1] and two bytes of padding, beat 1 then needs 48 of its 64 bytes. Three options in
+the final revision hold at most 20 data bytes, so 26 bytes of TLVs.
+
+A VNI miss gives two beats of zero data. The metadata of both beats of a header is the same:
+
+.. list-table:: Output metadata (``hdr_out_tuser``, 64 bits a lane)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19:0
+     - context from the input metadata
+   * - 27:20
+     - VRF (0 on a miss)
+   * - 28
+     - VNI miss
+   * - 29
+     - malformed
+   * - 30
+     - truncated
+   * - 31
+     - critical option unknown
+   * - 38:32
+     - valid bytes in beat 1 (0 to 64; 0 on a miss)
+   * - 39
+     - 0
+   * - 55:40
+     - inner length from the input metadata
+   * - 63:56
+     - 0
+
+Pipeline and flow control
+=========================
+
+A header is accepted at the rising edge at which ``hdr_in_tvalid`` and ``hdr_in_tready`` of its
+lane are both high (cycle 0 ends with that edge). Beat 0 is offered 12 cycles later and, with
+``hdr_out_tready`` high, is transferred at the 13th edge after acceptance. Beat 1 follows at the
+next edge. A header that meets no back-pressure on the way therefore has a latency of exactly 13
+cycles.
+
+.. list-table:: Cycle plan (one lane)
+   :header-rows: 1
+
+   * - cycle
+     - walker
+     - resolver
+     - assembler
+   * - 1
+     - option lengths, first chain steps
+     - hashes drive the four VNI way addresses
+     -
+   * - 2
+     - rest of the chain
+     - way data compared, hit registered
+     -
+   * - 3
+     - option headers registered
+     - policy drives the class map, list drives the SID banks
+     - fixed fields
+   * - 4
+     - selectors compared, first match per selector
+     - SID data captured
+     -
+   * - 5
+     - matched offsets and lengths, flow label
+     -
+     - TLV offsets
+   * - 6 to 9
+     -
+     -
+     - TLV shift and merge, beat 0 fields
+   * - 10, 11
+     - spare stages, held for timing and the third TLV of the final revision
+     -
+     -
+   * - 12
+     -
+     -
+     - beat 0 into the output register
+   * - 13, 14
+     -
+     -
+     - beats 0 and 1 on ``hdr_out``
+
+Pacing
+------
+
+A lane accepts a header only if its previous unfrozen cycle accepted none. ``hdr_in_tready`` is
+high exactly when the lane is out of reset, not frozen, and that rule allows an accept. It does
+not depend on ``hdr_in_tvalid``. Because the pacing register is frozen with the lane, two
+headers are always two advances apart: they never meet in one stage, and every SRAM is read by
+the pipeline at most every other cycle.
+
+Back-pressure
+-------------
+
+The output stage has an output register, which drives ``hdr_out``, and a two-entry skid buffer.
+The lane freezes (no stage advances and ``hdr_in_tready`` is low) only when the skid buffer
+holds a beat, so a lane whose output is empty keeps advancing whatever ``hdr_out_tready`` does.
+A receiver that waits for ``hdr_out_tvalid`` before it raises ``hdr_out_tready`` is therefore
+served. The freeze acts through the clock-gate enables of the lane. ``hdr_out_tvalid``,
+``hdr_out_tdata``, ``hdr_out_tlast`` and ``hdr_out_tuser`` follow the AXI4-Stream rules: once
+valid is high, all stay unchanged until the transfer.
+
+No pipeline SRAM read is issued in a frozen cycle. The register that captures a pipeline read
+loads in the cycle after the read, frozen or not, because the macro's output is undefined in the
+following cycle. It loads after no other read: table-access reads have their own capture
+register.
+
+Table access
+============
+
+The APB port reaches every table of every lane in the cycles that the pipeline leaves idle.
+Since the pipeline reads an SRAM at most every other cycle, an access waits at most one cycle for
+its slot. The register map and address decoding are in the interface description.
+
+Tables are written one SRAM word at a time. Writes to the lower 32-bit words of an entry go to a
+staging register, and the write of the entry's last word commits the whole word, so a lookup
+sees either the old or the new entry, never a mix. A lookup and a write of the same entry may
+come in either order. A SID list spans four macros and is not updated atomically: software
+writes a list that no VNI entry uses, then points the VNI entry at it.
+
+Write interlock
+---------------
+
+A header reads the VNI map in cycle 1 and the class map and SID banks in cycle 3. Software that
+repoints a VNI entry and then rewrites the old list or policy must not let a header that read
+the old VNI entry see the rewritten list. When a class-map or SID-bank commit reaches a lane,
+the lane marks the headers that have read the VNI map but not yet issued their class-map and SID
+reads, and the commit waits until every marked header has issued them, also across a freeze.
+Headers accepted later do not delay it. At full rate this wait is at most two cycles.
+
+A frozen lane can hold a marked header for as long as the deparser stalls. The commit then waits
+at most 64 core cycles, after which it is dropped and the transfer ends with ``PSLVERR``. The
+staging register keeps its words, so software can repeat the last write. Other lanes, the
+registers and VNI-map accesses are never held up by this wait.
+
+Clocks and resets
+=================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period (func)
+     - period (shift)
+     - domain
+   * - ``core_clk``
+     - 741 ps
+     - 10 ns
+     - lanes, tables, registers, counters, core half of the crossing
+   * - ``apb_clk``
+     - 5 ns
+     - 10 ns
+     - APB bridge, APB half of the crossing
+
+The clocks are asynchronous to each other. APB requests cross to ``core_clk`` by a four-phase
+request and acknowledge pair through two-flop synchronizers. Command, address and write data are
+held in registers on the APB side while the request is high, and read data and the error bit are
+held on the core side while the acknowledge is high. These registers have no reset, so they
+stay stable through a reset of either side.
+
+Both resets are active low, asynchronous at the port and synchronized in their own domain. All
+logic uses synchronous resets. The core reset reaches each lane through a registered
+distribution and is ORed into every clock-gate enable of the lane, so a reset clears a lane even
+when the deparser holds ``hdr_out_tready`` low.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - Lanes empty, ``hdr_in_tready`` and ``hdr_out_tvalid`` low while in reset. Registers and
+       counters to their reset values, staging register cleared, core half of the crossing idle.
+       Table contents are kept. APB transfers during the reset end with ``PSLVERR`` and touch
+       nothing. After the reset the core half acts on a request only once it has seen the
+       request low.
+   * - ``apb_rst_n``
+     - APB half of the crossing idle, request low. The core half cancels an access that is still
+       waiting when the synchronized request falls, so a held class-map or SID commit is
+       dropped. After the reset the APB half starts a new request only once the acknowledge is
+       low. The core domain, its tables and its traffic are not affected.
+
+Minimum reset length. Each reset must stay low for at least 4 ``apb_clk`` cycles and at least 32
+``core_clk`` cycles, with both clocks running. The core side needs 2 cycles of synchronizer, 2 of
+distribution and 1 to clear the lanes. The APB side needs 3 ``apb_clk`` cycles to see the core
+reset through its synchronizer and end a transfer with ``PSLVERR``, and the core half needs 3
+``core_clk`` cycles to see a request fall and cancel its access. Four APB cycles (20 ns, 27 core
+cycles in func) cover the slowest of these; 32 core cycles cover them in shift mode, where both
+clocks run at 10 ns.
+
+An APB transfer that starts within 4 ``apb_clk`` cycles after ``core_rst_n`` rises may still end
+with ``PSLVERR`` and no effect, because the APB half sees the end of the core reset through a
+synchronizer. A header offered in the first cycle after ``core_rst_n`` rises is accepted once
+``hdr_in_tready`` rises, 3 to 5 cycles later.
+
+Test
+====
+
+Every flop is a scan flop. There are eight chains a lane on ``core_clk`` (chains ``8L`` to
+``8L + 7`` of ``scan_in`` and ``scan_out``) and one chain on ``apb_clk`` (the last). Chains are
+stitched by placement, with heads and tails on the west edge. No chain mixes clocks or ends on a
+synchronizer's first stage. The ASAP7 scan flop has only an inverted output, so a chain may
+invert. Clock gates take ``scan_en`` as their test enable. In func mode ``scan_en`` is 0. In
+shift mode both clocks run at 10 ns and ``scan_en`` is free.
