@@ -437,3 +437,115 @@ stitched by placement, with heads and tails on the west edge. No chain mixes clo
 synchronizer's first stage. The ASAP7 scan flop has only an inverted output, so a chain may
 invert. Clock gates take ``scan_en`` as their test enable. In func mode ``scan_en`` is 0. In
 shift mode both clocks run at 10 ns and ``scan_en`` is free.
+
+Timing budgets
+==============
+
+All timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets, early and
+late, and hold also at the fast corner. The macro views are typical only, so every macro arc gets
+a further 10% (the 218 ps read becomes 240 ps), and every macro input needs 55 ps of hold at every
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - what is left inside the block
+   * - register to register, ``core_clk``
+     - 741 ps less 20 ps of uncertainty
+     - 721 ps less clock-to-output, setup and the 5% derate, about 600 ps of logic and wire
+   * - ``hdr_in`` to the input register
+     - 300 ps outside
+     - 421 ps, so the window goes straight into a register with no logic ahead of it
+   * - output register to ``hdr_out``
+     - 370 ps outside
+     - 351 ps for clock-to-output and the wire to the north edge, so the output registers
+       line the north edge
+   * - SRAM read to capture register
+     - 240 ps of read
+     - about 480 ps of wire and mux to a register beside the macro
+   * - APB ports
+     - 2.0 ns of 5 ns outside
+     - 2.85 ns on ``apb_clk``
+   * - ``core_clk`` to ``apb_clk`` crossings
+     - one ``core_clk`` period
+     - bounded by ``set_max_delay -ignore_clock_latency``, no hold check
+   * - scan ports (shift)
+     - 4.0 ns of 10 ns outside
+     - 6 ns
+
+Port budgets count from the mean clock arrival at the registers, so the port registers are
+placed and clocked within 5% of the period (37 ps) of the mean arrival.
+
+Latency is fixed by the cycle plan at 13 cycles, with two spare stages (cycles 10 and 11). The
+final revision's third TLV uses them, so no stage can be added to either revision.
+
+Floorplan
+=========
+
+We size the core from the standard-cell utilization, defined as the standard-cell area (logic,
+scan flops, buffers and taps, no fill or decap) over the core area less the macros' footprints,
+read on the placed base design before the clock tree. Counting the macros would leave the
+channels a quarter full, and 8% more logic would then move the figure by only one point.
+
+The 36 macros cover 32 x 702.2 um2 (256x64, 16.72 x 42 um) plus 4 x 1,404.5 um2 (256x128, 16.72
+x 84 um), 28,090 um2 in all. With about 9,800 um2 of placed cells at 57%, the free area is
+17,200 um2 and the core about 45,300 um2. At twice as wide as tall that is about 300 x 150 um,
+and the macros then cover 62% of the core. The final revision, with 8% more logic in the same
+outline, lands near 57% x 1.08 = 62%. The outline is fixed once the base RTL is frozen.
+
+The macros stand in columns three high (126 um). There are 14 columns: six back-to-back pairs,
+with a single column at each end facing inward, so that every pin face looks into one of seven
+channels of about 8 um. Macros stay in R0 or MY, so their M4 pins stay on a vertical edge, and
+M5 to M7 route over them. Each lane takes the columns nearest its pins, lane 0 westmost: VNI
+ways in the bottom slots next to the hashes, the class map in the middle and the SID banks in
+the top slots next to the assembler.
+
+The macro block sits toward the south. A south band of about 8 um holds the input registers and
+the hashes, and a north band of about 16 um holds the assembler and the output registers along
+the north edge. The walker, the resolver's compares, the SRAM capture registers and the hold
+buffers fill the channels, which get taps at both ends of every row. A strip of about 6 um along
+the west edge holds the APB bridge, the synchronizers and the scan port buffers.
+
+Pins lie on M5 and M7 on the north and south edges, since 2,316 north pins over 300 um is about
+one pin for every 2.8 M5 tracks, and on M4 and M6 on the west edge. ``core_clk`` enters at the
+east end of the south edge. Header pins lie under their lane on the south edge and over it on
+the north, so data flows south to north across the macro block on M5 to M7. Signals route on M1
+to M7, and M8 and M9 are left to the chip's power mesh.
+
+Clock tree
+==========
+
+``core_clk`` enters at the southeast corner, and nearly every sink lies 250 to 450 um away,
+against an insertion limit of 380 ps and a skew limit of 60 ps at SS. A trunk on M6 and M7 with a
+double-width, double-spacing rule runs from the pin to the core centre (about 230 um), and an
+H-tree of SLVT buffers spreads it to 16 taps (about 175 um more), four a lane. The tree builder
+builds only the local trees below the taps, SRAM clock pins included. About 170 ps is then left
+for a local tree, so local trees use SLVT or LVT buffers.
+
+The tree builder does not balance gated branches against free-running ones. Every sink therefore
+sits behind the same depth of clock gate: one gate for each register group, cloned for each local
+tree, and free-running sinks (SRAM clock pins, synchronizers, the output stage) get a matching
+delay. Insertion and skew are measured from the pin at SS after extraction, split into gated
+sinks, free-running sinks, SRAM pins and port registers. ``apb_clk`` gets a small tree of its
+own in the west strip.
+
+Power grid
+==========
+
+M1 and M2 rails follow the rows. M5 (vertical) and M6 (horizontal) straps cover the core and the
+macros, which connect from their M4 rails to M5. M7 straps carry the block's supply pins, under
+the chip's M8 and M9 mesh.
+
+Static IR drop is limited to 3% of 0.63 V, 18.9 mV on each rail, at SS. The SRAMs are taken at
+1.8 mW (256x64) and 3.0 mW (256x128), 69.6 mW in all, which is 110.5 mA at 0.63 V. The logic adds
+about as much again, near 2 W/mm2 over the core. The drop is analysed with feed points where the
+block's M7 straps cross the chip's M8 straps, not along whole straps. The block is one level, so
+it takes the whole 3%. The chip mesh above it has a budget of its own in the chip's plan.
+
+Hierarchy
+=========
+
+The design is one flat level. No timing view of a partition is used, so no flat-timing check
+across levels is needed.
