@@ -264,6 +264,8 @@ Where requests meet
      - Served in the idle slots. VNI-map commits and all reads never wait for the interlock.
    * - APB access while the core domain is in reset
      - ``PSLVERR``, no effect, tables kept.
+   * - Core reset during a table commit
+     - ``PSLVERR``. The entry holds the whole old or the whole new word.
    * - APB access in the first cycle after ``apb_rst_n`` rises
      - Served normally once the core half has dropped the acknowledge of an access that the reset
        cut off.

@@ -423,9 +423,12 @@ reset through its synchronizer and end a transfer with ``PSLVERR``, and the core
 cycles in func) cover the slowest of these; 32 core cycles cover them in shift mode, where both
 clocks run at 10 ns.
 
-An APB transfer that starts within 4 ``apb_clk`` cycles after ``core_rst_n`` rises may still end
+An APB transfer that starts within 8 ``apb_clk`` cycles after ``core_rst_n`` rises may still end
 with ``PSLVERR`` and no effect, because the APB half sees the end of the core reset through a
-synchronizer. A header offered in the first cycle after ``core_rst_n`` rises is accepted once
+synchronizer (4 cycles were measured in func mode and 6 in shift mode). A table commit whose
+transfer is cut by a core reset ends with ``PSLVERR`` but may already have written the entry,
+because the reset clears the acknowledge on its way back. The entry is then either the old or
+the new one, never a mix. A header offered in the first cycle after ``core_rst_n`` rises is accepted once
 ``hdr_in_tready`` rises, 3 to 5 cycles later.
 
 Test
