@@ -127,7 +127,9 @@ flow-label selector takes the first matching complete option with a length of at
 the option's first data word (big-endian), otherwise the flow hash of the metadata.
 
 A complete option with the critical bit set whose class and type match no valid selector (all
-four count, whatever the revision) flags the header *critical option unknown*.
+four count, whatever the revision) flags the header *critical option unknown*. A header whose
+VNI misses has no policy, so it has no valid selector and any complete critical option flags
+it.
 
 VNI resolver
 ============
@@ -225,9 +227,9 @@ Beat 0 has a fixed layout, so every variable offset lies in beat 1:
 
 Beat 1 holds, from byte 0: Segment List[1] (carrier A) when ``n = 2``, then the TLVs back to back,
 then the padding, then zeros. Each TLV is its selector's TLV type (1 byte), the option's data
-length ``4n`` in bytes (1 byte), and the option's data bytes in order. Padding of one byte is a
-Pad1 (0x00). Padding of 2 to 7 bytes is a PadN: type 4, length ``P - 2``, then ``P - 2`` zero
-bytes.
+length ``4n`` in bytes (1 byte), and the option's data bytes in order. Every TLV is ``2 + 4n``
+bytes long, so the padding is 0, 2, 4 or 6 bytes and is always a PadN: type 4, length ``P - 2``,
+then ``P - 2`` zero bytes. A Pad1 never occurs.
 
 The TLVs fit in beat 1. Two complete options hold at most 24 data bytes between them (the 32
 option bytes less two headers), a single one 28, so the TLVs need at most 30 bytes. With
@@ -278,42 +280,58 @@ cycles.
      - walker
      - resolver
      - assembler
-   * - 1
-     - option lengths, first chain steps
-     - hashes drive the four VNI way addresses
+   * - 0
+     - input register
      -
+     -
+   * - 1
+     - option ends, overrun and crossing flags at every start word, chain words 0 to 3
+     - hashes drive the four VNI way addresses
+     - SRH Next Header, protocol and version flags
    * - 2
-     - rest of the chain
-     - way data compared, hit registered
+     - rest of the chain, complete and critical options
+     - way data captured and compared
      -
    * - 3
-     - option headers registered
-     - policy drives the class map, list drives the SID banks
-     - fixed fields
+     - option area and flags carried
+     - lowest hitting way, policy drives the class map, list drives the SID banks
+     -
    * - 4
-     - selectors compared, first match per selector
+     - class and type compared against the four selectors as the class map is captured
      - SID data captured
      -
    * - 5
-     - matched offsets and lengths, flow label
+     - first match per selector with the skip rule, flow-label pick
      -
-     - TLV offsets
-   * - 6 to 9
+     - carriers A and B
+   * - 6
+     - start word, length and TLV type of each option taken, flow label
      -
      -
-     - TLV shift and merge, beat 0 fields
+   * - 7
+     -
+     -
+     - TLV offsets by prefix sum, padding, flags, counter events
+   * - 8
+     -
+     -
+     - byte masks, rotation decoded
+   * - 9
+     -
+     -
+     - TLV shift and merge, Payload Length
    * - 10, 11
-     - spare stages, held for timing and the third TLV of the final revision
+     - spare stages, data carried only
      -
      -
    * - 12
      -
      -
      - beat 0 into the output register
-   * - 13, 14
+   * - 13
      -
      -
-     - beats 0 and 1 on ``hdr_out``
+     - beat 0 on ``hdr_out``, beat 1 into the output register
 
 Pacing
 ------
@@ -327,10 +345,11 @@ the pipeline at most every other cycle.
 Back-pressure
 -------------
 
-The output stage has an output register, which drives ``hdr_out``, and a two-entry skid buffer.
+The output stage has an output register, which drives ``hdr_out``, and a one-entry skid buffer.
 The lane freezes (no stage advances and ``hdr_in_tready`` is low) only when the skid buffer
-holds a beat, so a lane whose output is empty keeps advancing whatever ``hdr_out_tready`` does.
-A receiver that waits for ``hdr_out_tvalid`` before it raises ``hdr_out_tready`` is therefore
+holds a beat. A frozen lane sends no beat to the output stage, so one entry is enough, and the
+freeze comes straight from the skid entry's valid register. A lane whose output is empty
+therefore keeps advancing whatever ``hdr_out_tready`` does, and a receiver that waits for ``hdr_out_tvalid`` before it raises ``hdr_out_tready`` is therefore
 served. The freeze acts through the clock-gate enables of the lane. ``hdr_out_tvalid``,
 ``hdr_out_tdata``, ``hdr_out_tlast`` and ``hdr_out_tuser`` follow the AXI4-Stream rules: once
 valid is high, all stay unchanged until the transfer.
