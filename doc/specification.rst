@@ -226,7 +226,8 @@ Beat 0 has a fixed layout, so every variable offset lies in beat 1:
      - carrier A if ``n = 1``, carrier B if ``n = 2``
 
 Beat 1 holds, from byte 0: Segment List[1] (carrier A) when ``n = 2``, then the TLVs back to back,
-then the padding, then zeros. Each TLV is its selector's TLV type (1 byte), the option's data
+then the padding, then zeros. The TLVs stand in selector order (0, 1, then 3 in the final
+revision), whatever the order of their options in the chain. Each TLV is its selector's TLV type (1 byte), the option's data
 length ``4n`` in bytes (1 byte), and the option's data bytes in order. Every TLV is ``2 + 4n``
 bytes long, so the padding is 0, 2, 4 or 6 bytes and is always a PadN: type 4, length ``P - 2``,
 then ``P - 2`` zero bytes. A Pad1 never occurs.
@@ -236,7 +237,9 @@ option bytes less two headers), a single one 28, so the TLVs need at most 30 byt
 Segment List[1] and two bytes of padding, beat 1 then needs 48 of its 64 bytes. Three options in
 the final revision hold at most 20 data bytes, so 26 bytes of TLVs.
 
-A VNI miss gives two beats of zero data. The metadata of both beats of a header is the same:
+A VNI miss gives two beats of zero data, and its flags are set as for any other header (an
+unknown Protocol Type still flags it malformed). The valid-byte count of beat 1 includes the
+padding. The metadata of both beats of a header is the same:
 
 .. list-table:: Output metadata (``hdr_out_tuser``, 64 bits a lane)
    :header-rows: 1
@@ -349,8 +352,8 @@ The output stage has an output register, which drives ``hdr_out``, and a one-ent
 The lane freezes (no stage advances and ``hdr_in_tready`` is low) only when the skid buffer
 holds a beat. A frozen lane sends no beat to the output stage, so one entry is enough, and the
 freeze comes straight from the skid entry's valid register. A lane whose output is empty
-therefore keeps advancing whatever ``hdr_out_tready`` does, and a receiver that waits for ``hdr_out_tvalid`` before it raises ``hdr_out_tready`` is therefore
-served. The freeze acts through the clock-gate enables of the lane. ``hdr_out_tvalid``,
+keeps advancing whatever ``hdr_out_tready`` does, and a receiver that waits for
+``hdr_out_tvalid`` before it raises ``hdr_out_tready`` is served. The freeze acts through the clock-gate enables of the lane. ``hdr_out_tvalid``,
 ``hdr_out_tdata``, ``hdr_out_tlast`` and ``hdr_out_tuser`` follow the AXI4-Stream rules: once
 valid is high, all stay unchanged until the transfer.
 
@@ -383,8 +386,8 @@ reads, and the commit waits until every marked header has issued them, also acro
 Headers accepted later do not delay it. At full rate this wait is at most two cycles.
 
 A frozen lane can hold a marked header for as long as the deparser stalls. The commit then waits
-at most 64 core cycles, after which it is dropped and the transfer ends with ``PSLVERR``. The
-staging register keeps its words, so software can repeat the last write. Other lanes, the
+at most 64 core cycles, after which it is dropped, counted in ``TIMEOUTS`` and the transfer ends with ``PSLVERR``. A
+commit cancelled by an APB reset is not counted. The staging register keeps its words, so software can repeat the last write. Other lanes, the
 registers and VNI-map accesses are never held up by this wait.
 
 Clocks and resets
