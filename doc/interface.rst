@@ -1,6 +1,6 @@
-=========================
+==================
 Zosma-GW interface
-=========================
+==================
 
 This is what the block shows at its ports and registers. The behaviour behind them (formats of
 the header beats, the walker's rules, the pipeline) is in the specification (*Zosma-GW gateway

@@ -1,6 +1,6 @@
-==================================
+=====================================
 Zosma-GW gateway stage: specification
-==================================
+=====================================
 
 Zosma-GW (`srv6_gateway`) is the Geneve-to-SRv6 stage of one switch pipeline. Each lane takes the
 first 40 bytes of a Geneve header (the 8-byte base header and up to 32 option bytes) with 64 bits
