@@ -1,0 +1,50 @@
+# Layout flow settings for srv6_gateway, both revisions. The revision's netlist and folders come from the
+# make include in tools/.
+
+export DESIGN_NAME = srv6_gateway
+export DESIGN_NICKNAME = srv6_gateway
+export PLATFORM = asap7
+
+export FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# Libraries
+# LVT is the first flavour, so registers, taps and tree buffers are LVT; RVT is there for the RTL's clock gates.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export GDS_ALLOW_EMPTY = fakeram.*
+export SDC_FILE = $(FLOW_DIR)../constraints/func.sdc
+
+# The platform assigns its own list after this file, so the list is marked override. DFFHQx4 has no scan
+# twin, the HB delay cells stay barred until hold repair, and SDFH stays free for sizing after the swap.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
+
+# Floorplan
+# Core 326.16 x 163.08 um, twice as wide as tall, with a 2.16 um margin to the die. The first placed base
+# netlist held 14,381 um2 of standard cells and taps, and the 36 SRAMs take 28,090 um2, so this core gives
+# 14,381 / (53,190 - 28,090) = 57.3% by the specification's definition. Rows (0.27 um) and sites
+# (0.054 um) divide both sides; the SRAM slots sit on the 2.16 um grid where rows and M4 tracks meet.
+export DIE_AREA = 0 0 330.48 167.40
+export CORE_AREA = 2.16 2.16 328.32 165.24
+export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER = M2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+
+# Macros, taps, grid and pins
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
