@@ -1,0 +1,75 @@
+# Layout flow through placement, one revision at a time: make synth|floorplan|place|timing|picture REV=base|final
+# gatesyn synthesizes, laypnr runs the OpenROAD flow scripts with the hooks in flow/, and openroad draws.
+# A stage runs again only when the content of its inputs changes.
+
+REV ?= base
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+DESIGN_JSON ?= designs/srv6_gateway-$(REV).json
+SOURCE_ROOT ?= .
+FLOW_BUILD = build/flow/$(REV)
+ORFS_RESULTS = $(FLOW_BUILD)/results/asap7/srv6_gateway/$(REV)
+LAYPNR = $(shell command -v laypnr)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) FLOW_VARIANT=$(REV) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES)
+
+RTL_FILES = $(addprefix $(SOURCE_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
+FLOORPLAN_INPUTS = flow/config.mk flow/columns.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl
+
+.PHONY: synth floorplan place timing picture FORCE
+synth: $(FLOW_BUILD)/synth.done
+floorplan: $(FLOW_BUILD)/floorplan.done
+place: $(FLOW_BUILD)/place.done
+
+# Each stage's sum covers its own inputs and the sum of the stage before, and is rewritten only when it differs.
+define write_sum
+	@mkdir -p $(dir $@)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_BUILD)/synth.sum: $(SYNTH_INPUTS) FORCE
+	$(write_sum)
+$(FLOW_BUILD)/floorplan.sum: $(FLOW_BUILD)/synth.sum $(FLOORPLAN_INPUTS) FORCE
+	$(write_sum)
+$(FLOW_BUILD)/place.sum: $(FLOW_BUILD)/floorplan.sum $(PLACE_INPUTS) FORCE
+	$(write_sum)
+
+# Synthesis, then the flow's first database
+$(FLOW_BUILD)/synth.done: $(FLOW_BUILD)/synth.sum
+	mkdir -p $(FLOW_BUILD)/synth $(ORFS_RESULTS)
+	gatesyn tools/synth.tcl $(DESIGN_JSON) $(SOURCE_ROOT) $(PLATFORM_DIR) $(FLOW_BUILD)/synth $(NUM_CORES) \
+		> $(FLOW_BUILD)/synth/gatesyn.log 2>&1 || (tail -20 $(FLOW_BUILD)/synth/gatesyn.log; false)
+	grep -E 'FLOW-04[0-2]' $(FLOW_BUILD)/synth/gatesyn.log
+	cp $(FLOW_BUILD)/synth/srv6_gateway.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp $< $@
+
+$(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.sum $(FLOW_BUILD)/synth.done
+	$(ORFS) do-floorplan
+	cp $< $@
+
+$(FLOW_BUILD)/place.done: $(FLOW_BUILD)/place.sum $(FLOW_BUILD)/floorplan.done
+	$(ORFS) do-place
+	DESIGN_DB=$(ORFS_RESULTS)/3_place.odb DESIGN_DEF=$(FLOW_BUILD)/srv6_gateway-placed.def \
+		$(LAYPNR) -exit flow/export_def.tcl > $(FLOW_BUILD)/export_def.log 2>&1
+	cp $< $@
+
+# Picture of a stage's database (STAGE=2_floorplan or 3_place)
+STAGE ?= 3_place
+picture:
+	DESIGN_DB=$(ORFS_RESULTS)/$(STAGE).odb DESIGN_DEF=$(FLOW_BUILD)/$(STAGE).def \
+		$(LAYPNR) -exit flow/export_def.tcl > $(FLOW_BUILD)/export_def.log 2>&1
+	DESIGN_DEF=$(FLOW_BUILD)/$(STAGE).def PICTURE=$(CURDIR)/build/flow/$(REV)-$(STAGE).png PLATFORM_DIR=$(PLATFORM_DIR) \
+		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+# Timing of the placed design
+timing: $(FLOW_BUILD)/place.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing > $(FLOW_BUILD)/place_timing.txt 2>&1
+	grep -E '^(wns|tns|worst|Violating)' $(FLOW_BUILD)/place_timing.txt
