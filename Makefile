@@ -1,0 +1,61 @@
+# Zosma-GW gateway stage (srv6_gateway): RTL to layout for the base and final revisions
+
+REVISIONS = base final
+SIGNOFF_CONFIG = signoff/srv6_gateway.toml
+PYTHON ?= python3
+
+.PHONY: all test model-test script-test function-signoff layout layout-checks signoff
+
+all: layout
+
+include tools/flow.mk
+include tools/sim.mk
+
+# Reference model and generated cases
+model-test:
+	$(PYTHON) -m unittest discover -s model -q
+	$(PYTHON) model/gen_cases.py --check
+
+# Project checks seen to fail on bad inputs
+script-test:
+	! $(PYTHON) scripts/check_flow_slack.py placed_setup_base tests/cases/flow_slack/negative.txt tests/cases/flow_slack/empty_pending
+	! $(PYTHON) scripts/check_flow_slack.py placed_setup_base tests/cases/flow_slack/no_wns.txt tests/cases/flow_slack/empty_pending
+	! CHECK_DEF=tests/cases/floorplan_rotated_macro.def openroad -exit -no_init scripts/check_floorplan.tcl > build/check_floorplan_bad.log 2>&1
+
+# Testbench, coverage of the draw and mutants, one revision after the other
+function-signoff:
+	for rev in $(REVISIONS); do \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$$rev --only lock,design,bench,mutants --out build/signoff/function-$$rev || exit 1; \
+	done
+
+# Both revisions side by side, four threads each
+layout: | build
+	$(MAKE) place REV=base NUM_CORES=4 > build/layout-base.log 2>&1 & base=$$!; \
+	$(MAKE) place REV=final NUM_CORES=4 > build/layout-final.log 2>&1 & final=$$!; \
+	wait $$base; base_status=$$?; wait $$final; final_status=$$?; \
+	if [ $$base_status -ne 0 ] || [ $$final_status -ne 0 ]; then tail -20 build/layout-base.log build/layout-final.log; false; fi
+
+layout-checks:
+	for rev in $(REVISIONS); do \
+	  CHECK_DEF=build/flow/$$rev/srv6_gateway-placed.def openroad -exit -no_init scripts/check_floorplan.tcl || exit 1; \
+	  $(MAKE) --no-print-directory timing REV=$$rev NUM_CORES=4 || exit 1; \
+	  $(PYTHON) scripts/check_flow_slack.py placed_setup_$$rev build/flow/$$rev/place_timing.txt signoff/pending || exit 1; \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$$rev --early build/flow/$$rev/srv6_gateway-placed.def || exit 1; \
+	done
+
+# What CI runs
+test: | build
+	$(MAKE) model-test
+	$(MAKE) script-test
+	$(MAKE) function-signoff
+	$(MAKE) layout
+	$(MAKE) layout-checks
+
+build:
+	mkdir -p build
+
+# Every check of the sign-off command on both revisions, one at a time (outside CI)
+signoff: layout
+	for rev in $(REVISIONS); do \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$$rev --out build/signoff/full-$$rev; \
+	done

@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one layout run of one revision. Slack is at SS with 5% derates, in ps; hold before the
+clock tree is not repaired. Area is the standard-cell area (cells and taps) in um2. A record of each
+run that decided something stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 1
+     - base
+     - placement
+     - -43.7
+     - -70.9
+     - -4.8
+     - not routed
+     - not routed
+     - 14,368
+     - first placement
+   * - 1
+     - final
+     - placement
+     - -20.2
+     - -20.2
+     - -5.1
+     - not routed
+     - not routed
+     - 15,092
+     - first placement
