@@ -9,6 +9,7 @@ module access_control #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 register_reset,
 
   input  logic                 request,
   input  logic                 request_write,
@@ -174,7 +175,7 @@ module access_control #(
 
   // Registers and staging
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (register_reset) begin
       hop_limit_value <= 8'd64;
       for (int k = 0; k < 4; k++)
         source_value[k] <= '0;

@@ -3,6 +3,7 @@
 module gateway_lane (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_next,
   input  logic         scan_en,
 
   input  logic         hdr_in_tvalid,
@@ -36,6 +37,7 @@ module gateway_lane (
 
   // Pipeline control
   logic         advance;
+  logic         freeze_next;
   logic [12:0]  stage_valid;
   logic [12:1]  stage_load;
   logic [319:0] window;
@@ -44,8 +46,10 @@ module gateway_lane (
   input_stage u_input (
     .clk           (clk),
     .reset         (reset),
+    .reset_next    (reset_next),
     .scan_en       (scan_en),
     .advance       (advance),
+    .freeze_next   (freeze_next),
     .hdr_in_tvalid (hdr_in_tvalid),
     .hdr_in_tready (hdr_in_tready),
     .hdr_in_tdata  (hdr_in_tdata),
@@ -135,6 +139,7 @@ module gateway_lane (
 
   srh_assembler u_assembler (
     .clk              (clk),
+    .reset            (reset),
     .scan_en          (scan_en),
     .advance          (advance),
     .stage_valid      (stage_valid),
@@ -171,8 +176,10 @@ module gateway_lane (
   output_stage u_output (
     .clk            (clk),
     .reset          (reset),
+    .reset_next     (reset_next),
     .scan_en        (scan_en),
     .advance        (advance),
+    .freeze_next    (freeze_next),
     .beat_due       (stage_valid[11] || stage_valid[12]),
     .beat_last      (stage_valid[12]),
     .beat_data      (beat_data),

@@ -6,8 +6,10 @@
 module input_stage (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_next,
   input  logic         scan_en,
   input  logic         advance,
+  input  logic         freeze_next,
 
   input  logic         hdr_in_tvalid,
   output logic         hdr_in_tready,
@@ -26,8 +28,18 @@ module input_stage (
 
   // Accept pacing
   // The first valid bit is also the pacing register. It changes only on advancing edges, so it
-  // tells whether the previous unfrozen cycle accepted a header.
-  assign hdr_in_tready = advance && !stage_valid[0] && !reset;
+  // tells whether the previous unfrozen cycle accepted a header. hdr_in_tready is high when the
+  // lane is not frozen, the pacing register is clear and the lane is out of reset. It comes
+  // straight from a register, which loads what these three will be in the next cycle, so the
+  // port has no gate behind the freeze and reset registers.
+  logic pacing_next;
+
+  assign pacing_next = !reset && (advance ? accept : stage_valid[0]);
+
+  always_ff @(posedge clk) begin
+    hdr_in_tready <= !reset_next && !freeze_next && !pacing_next;
+  end
+
   assign accept = hdr_in_tvalid && hdr_in_tready;
 
   // Valid chain

@@ -151,9 +151,29 @@ module lane_table_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reading)
-      access_rdata <= {class_read_data[127:64], read_low};
+  // Each 32-bit word loads on its own copy of the read flag, because one register would drive
+  // some 370 loads. The copies are equal registers, which synthesis must keep.
+  logic [127:0] read_word;
+
+  assign read_word = {class_read_data[127:64], read_low};
+
+  for (genvar word = 0; word < 4; word++) begin : g_capture
+    logic        capture;
+    logic [31:0] captured;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        capture <= 1'b0;
+      else
+        capture <= issue && !access_write;
+    end
+
+    always_ff @(posedge clk) begin
+      if (capture)
+        captured <= read_word[32*word +: 32];
+    end
+
+    assign access_rdata[32*word +: 32] = captured;
   end
 
 endmodule

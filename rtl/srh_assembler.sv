@@ -6,6 +6,7 @@
 // they leave.
 module srh_assembler (
   input  logic            clk,
+  input  logic            reset,
   input  logic            scan_en,
   input  logic            advance,
   input  logic [12:0]     stage_valid,
@@ -48,26 +49,34 @@ module srh_assembler (
   localparam int TLVS = 2;
 `endif
 
+  // Select copies, one for each 32-bit group of the TLV block and of the beat
+  localparam int BLOCK_GROUPS = 8;
+  localparam int BEAT_GROUPS = 16;
+
   // A big-endian value placed at increasing byte addresses of a beat
   function automatic logic [127:0] byte_order(input logic [127:0] value);
     for (int i = 0; i < 16; i++)
       byte_order[8*i +: 8] = value[120 - 8*i +: 8];
   endfunction
 
-  // Rotate toward byte 0 by 4 x coarse + fine 2-byte steps, both given one-hot
-  function automatic logic [255:0] rotate_halfwords(input logic [255:0] value, input logic [3:0] coarse,
-                                                     input logic [3:0] fine);
+  // Rotate toward byte 0 by 4 x coarse + fine 2-byte steps, both given one-hot for each 32-bit
+  // group of the result
+  function automatic logic [255:0] rotate_halfwords(input logic [255:0] value,
+                                                     input logic [BLOCK_GROUPS-1:0][3:0] coarse,
+                                                     input logic [BLOCK_GROUPS-1:0][3:0] fine);
     logic [511:0] doubled;
     logic [255:0] partial;
     logic [255:0] rotated;
     doubled = {value, value};
     partial = '0;
-    for (int q = 0; q < 4; q++)
-      partial = partial | (doubled[64*q +: 256] & {256{coarse[q]}});
+    for (int g = 0; g < BLOCK_GROUPS; g++)
+      for (int q = 0; q < 4; q++)
+        partial[32*g +: 32] = partial[32*g +: 32] | (doubled[64*q + 32*g +: 32] & {32{coarse[g][q]}});
     doubled = {partial, partial};
     rotated = '0;
-    for (int q = 0; q < 4; q++)
-      rotated = rotated | (doubled[16*q +: 256] & {256{fine[q]}});
+    for (int g = 0; g < BLOCK_GROUPS; g++)
+      for (int q = 0; q < 4; q++)
+        rotated[32*g +: 32] = rotated[32*g +: 32] | (doubled[16*q + 32*g +: 32] & {32{fine[g][q]}});
     return rotated;
   endfunction
 
@@ -250,8 +259,7 @@ module srh_assembler (
   logic [TLVS-1:0][15:0] header_mask_8;
   logic [15:0]           pad_mask_8;
   logic [1:0]            pad_length_8;
-  logic [TLVS-1:0][3:0]  coarse_rotation_8;
-  logic [TLVS-1:0][3:0]  fine_rotation_8;
+  logic [6:0]            srh_bytes_8;
 
   clock_gate u_stage8_gate (.clk(clk), .enable(stage_load[8]), .test_enable(scan_en), .gated_clk(stage8_clk));
 
@@ -260,25 +268,45 @@ module srh_assembler (
     header_mask_8 <= header_mask;
     pad_mask_8 <= pad_mask;
     pad_length_8 <= 2'(pad_steps - 3'd1);
-    for (int k = 0; k < TLVS; k++) begin
-      coarse_rotation_8[k] <= 4'b0001 << rotation_7[k][3:2];
-      fine_rotation_8[k] <= 4'b0001 << rotation_7[k][1:0];
+    srh_bytes_8 <= 7'd8 + (two_carriers_7 ? 7'd32 : 7'd16) + {1'b0, padded_words_7, 3'd0};
+  end
+
+  // Rotation selects
+  // One register for a select bit would drive 256 mux inputs, and the rotation, mask and merge
+  // behind it leave no time for that buffer tree. Each 32-bit group of the block has its own
+  // copy instead. The copies are equal registers, which synthesis must keep.
+  logic [TLVS-1:0][BLOCK_GROUPS-1:0][3:0] coarse_select;
+  logic [TLVS-1:0][BLOCK_GROUPS-1:0][3:0] fine_select;
+
+  for (genvar g = 0; g < BLOCK_GROUPS; g++) begin : g_rotation
+    logic [TLVS-1:0][3:0] coarse_rotation_8;
+    logic [TLVS-1:0][3:0] fine_rotation_8;
+
+    always_ff @(posedge stage8_clk) begin
+      for (int k = 0; k < TLVS; k++) begin
+        coarse_rotation_8[k] <= 4'b0001 << rotation_7[k][3:2];
+        fine_rotation_8[k] <= 4'b0001 << rotation_7[k][1:0];
+      end
+    end
+
+    for (genvar k = 0; k < TLVS; k++) begin : g_tlv
+      assign coarse_select[k][g] = coarse_rotation_8[k];
+      assign fine_select[k][g] = fine_rotation_8[k];
     end
   end
 
   // TLV block
   // The option words and TLV headers come from stage 7, which still holds this header, since
-  // the next one is two advances behind. The rotation is decoded one stage ahead so that its
-  // wide selects need no decoding in this cycle.
+  // the next one is two advances behind. The rotation is decoded and the SRH length summed one
+  // stage ahead, so that neither is in this cycle's paths.
   logic [255:0] block;
-  logic [6:0]   srh_bytes;
   logic [15:0]  payload_length;
 
   always_comb begin
     logic [255:0] rotated;
     block = '0;
     for (int k = 0; k < TLVS; k++) begin
-      rotated = rotate_halfwords({option_data_7, 32'd0}, coarse_rotation_8[k], fine_rotation_8[k]);
+      rotated = rotate_halfwords({option_data_7, 32'd0}, coarse_select[k], fine_select[k]);
       for (int j = 0; j < 16; j++) begin
         if (header_mask_8[k][j])
           block[16*j +: 16] = block[16*j +: 16] | {3'd0, tlv_length_7[k], 2'd0, tlv_type_7[k]};
@@ -291,8 +319,7 @@ module srh_assembler (
       if (pad_mask_8[j])
         block[16*j +: 16] = block[16*j +: 16] | {5'd0, pad_length_8, 1'b0, 8'd4};
     end
-    srh_bytes = 7'd8 + (two_carriers_7 ? 7'd32 : 7'd16) + {1'b0, padded_words_7, 3'd0};
-    payload_length = inner_length_7 + 16'(srh_bytes);
+    payload_length = inner_length_7 + 16'(srh_bytes_8);
   end
 
   // Stages 9 and 11
@@ -359,34 +386,70 @@ module srh_assembler (
   // Beats
   // Hop limit and source address are read as beat 0 leaves, so a register write applies to
   // every header whose beat 0 is assembled after it.
-  logic         miss_11;
-  logic [3:0]   extension_length_11;
   logic [5:0]   beat1_bytes_11;
-  logic [511:0] beat0;
-  logic [511:0] beat1;
+  logic [511:0] beat0_one;
+  logic [511:0] beat0_two;
+  logic [511:0] beat1_one;
+  logic [511:0] beat1_two;
 
-  assign miss_11 = flags_11[0];
-  assign extension_length_11 = (two_carriers_11 ? 4'd4 : 4'd2) + {1'b0, padded_words_11};
   assign beat1_bytes_11 = (two_carriers_11 ? 6'd16 : 6'd0) + {padded_words_11, 3'd0};
 
-  assign beat0[31:0] = {flow_label_11[7:0], flow_label_11[15:8], traffic_class_11[3:0], flow_label_11[19:16],
-                        4'd6, traffic_class_11[7:4]};
-  assign beat0[47:32] = {payload_length_11[7:0], payload_length_11[15:8]};
-  assign beat0[55:48] = 8'd43;
-  assign beat0[63:56] = hop_limit;
-  assign beat0[191:64] = byte_order(source_address);
-  assign beat0[319:192] = byte_order(carrier_a_11);
-  assign beat0[327:320] = next_header_11;
-  assign beat0[335:328] = {4'd0, extension_length_11};
-  assign beat0[343:336] = 8'd4;
-  assign beat0[351:344] = {7'd0, two_carriers_11};
-  assign beat0[359:352] = {7'd0, two_carriers_11};
-  assign beat0[383:360] = 24'd0;
-  assign beat0[511:384] = byte_order(two_carriers_11 ? carrier_b_11 : carrier_a_11);
+  // Beat 0 with one carrier
+  assign beat0_one[31:0] = {flow_label_11[7:0], flow_label_11[15:8], traffic_class_11[3:0], flow_label_11[19:16],
+                            4'd6, traffic_class_11[7:4]};
+  assign beat0_one[47:32] = {payload_length_11[7:0], payload_length_11[15:8]};
+  assign beat0_one[55:48] = 8'd43;
+  assign beat0_one[63:56] = hop_limit;
+  assign beat0_one[191:64] = byte_order(source_address);
+  assign beat0_one[319:192] = byte_order(carrier_a_11);
+  assign beat0_one[327:320] = next_header_11;
+  assign beat0_one[335:328] = {4'd0, 4'd2 + {1'b0, padded_words_11}};
+  assign beat0_one[343:336] = 8'd4;
+  assign beat0_one[351:344] = 8'd0;
+  assign beat0_one[359:352] = 8'd0;
+  assign beat0_one[383:360] = 24'd0;
+  assign beat0_one[511:384] = byte_order(carrier_a_11);
 
-  assign beat1 = two_carriers_11 ? {128'd0, block_11, byte_order(carrier_a_11)} : {256'd0, block_11};
+  // Beat 0 with two carriers
+  assign beat0_two[327:0] = beat0_one[327:0];
+  assign beat0_two[335:328] = {4'd0, 4'd4 + {1'b0, padded_words_11}};
+  assign beat0_two[343:336] = 8'd4;
+  assign beat0_two[351:344] = 8'd1;
+  assign beat0_two[359:352] = 8'd1;
+  assign beat0_two[383:360] = 24'd0;
+  assign beat0_two[511:384] = byte_order(carrier_b_11);
 
-  assign beat_data = miss_11 ? 512'd0 : (stage_valid[12] ? beat1 : beat0);
+  assign beat1_one = {256'd0, block_11};
+  assign beat1_two = {128'd0, block_11, byte_order(carrier_a_11)};
+
+  // Beat select
+  // The miss, layout and beat selects would each drive 400 to 500 loads, so every 32-bit group
+  // of the beat has its own copies. second_beat equals stage_valid[12]. The copies are equal
+  // registers, which synthesis must keep.
+  for (genvar g = 0; g < BEAT_GROUPS; g++) begin : g_beat
+    logic        second_beat;
+    logic        miss_copy;
+    logic        two_carriers_copy;
+    logic [31:0] beat0_word;
+    logic [31:0] beat1_word;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        second_beat <= 1'b0;
+      else if (advance)
+        second_beat <= stage_valid[11];
+    end
+
+    always_ff @(posedge stage11_clk) begin
+      miss_copy <= flags_9[0];
+      two_carriers_copy <= two_carriers_9;
+    end
+
+    assign beat0_word = two_carriers_copy ? beat0_two[32*g +: 32] : beat0_one[32*g +: 32];
+    assign beat1_word = two_carriers_copy ? beat1_two[32*g +: 32] : beat1_one[32*g +: 32];
+    assign beat_data[32*g +: 32] = miss_copy ? 32'd0 : (second_beat ? beat1_word : beat0_word);
+  end
+
   // A miss has no TLVs, one segment and VRF 0 already
   assign beat_user = {8'd0, inner_length_11, 2'd0, beat1_bytes_11, flags_11, vrf_11, context_11};
 

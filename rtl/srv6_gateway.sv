@@ -1,6 +1,6 @@
 // Geneve-to-SRv6 gateway stage: LANES header lanes and their APB register and table access.
 // Each port reset is synchronized in its own domain. The core reset reaches the register
-// block through one register and each lane through a second one beside it, and the APB side
+// block through one register and each lane through two registers of its own, and the APB side
 // learns that the core is in reset through a synchronizer. Table accesses cross from APB to
 // the core in a four-phase request and acknowledge handshake and are copied into a register
 // stage beside the target lane.
@@ -40,6 +40,7 @@ module srv6_gateway #(
   // Resets
   logic core_reset_synced;
   logic core_reset;
+  logic register_reset;
   logic apb_reset;
 
   reset_sync u_core_reset_sync (
@@ -48,8 +49,11 @@ module srv6_gateway #(
     .reset   (core_reset_synced)
   );
 
+  // The configuration registers and the staging register take a copy of core_reset of their
+  // own, which keeps more than two hundred loads off the register that the crossing reads.
   always_ff @(posedge core_clk) begin
     core_reset <= core_reset_synced;
+    register_reset <= core_reset_synced;
   end
 
   reset_sync u_apb_reset_sync (
@@ -108,6 +112,7 @@ module srv6_gateway #(
   ) u_access_control (
     .clk             (core_clk),
     .reset           (core_reset),
+    .register_reset  (register_reset),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),
@@ -132,7 +137,9 @@ module srv6_gateway #(
 
   // Lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic         lane_reset_next;
     logic         lane_reset;
+    logic         counter_reset;
     logic         access_request;
     logic         access_write;
     logic [3:0]   access_table;
@@ -146,8 +153,14 @@ module srv6_gateway #(
     logic         count_flagged;
     logic         count_timeout;
 
+    // Reset distribution
+    // lane_reset_next equals core_reset, but each lane has its own beside it, because the output
+    // valid register is cleared by it one cycle ahead of the lane. The counters get their own copy
+    // of the lane reset. These are equal registers, which synthesis must keep.
     always_ff @(posedge core_clk) begin
-      lane_reset <= core_reset;
+      lane_reset_next <= core_reset_synced;
+      lane_reset <= lane_reset_next;
+      counter_reset <= lane_reset_next;
     end
 
     lane_access_stage u_access_stage (
@@ -175,7 +188,7 @@ module srv6_gateway #(
 
     lane_counters u_counters (
       .clk            (core_clk),
-      .reset          (lane_reset),
+      .reset          (counter_reset),
       .count_header   (count_header),
       .count_miss     (count_miss),
       .count_flagged  (count_flagged),
@@ -186,6 +199,7 @@ module srv6_gateway #(
     gateway_lane u_lane (
       .clk            (core_clk),
       .reset          (lane_reset),
+      .reset_next     (lane_reset_next),
       .scan_en        (scan_en),
       .hdr_in_tvalid  (hdr_in_tvalid[lane]),
       .hdr_in_tready  (hdr_in_tready[lane]),
