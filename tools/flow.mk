@@ -55,8 +55,11 @@ $(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.sum $(FLOW_BUILD)/synth.do
 	$(ORFS) do-floorplan
 	cp $< $@
 
+# Setup repair on the detailed placement; its database becomes 3_place.odb, which the tree starts from.
 $(FLOW_BUILD)/place.done: $(FLOW_BUILD)/place.sum $(FLOW_BUILD)/floorplan.done
 	$(ORFS) do-place
+	$(ORFS) do-3_6_place_repair_timing
+	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(ORFS_RESULTS)/3_place.odb
 	DESIGN_DB=$(ORFS_RESULTS)/3_place.odb DESIGN_DEF=$(FLOW_BUILD)/srv6_gateway-placed.def \
 		$(LAYPNR) -exit flow/export_def.tcl > $(FLOW_BUILD)/export_def.log 2>&1
 	cp $< $@
