@@ -38,3 +38,23 @@ run that decided something stands beside this table.
      - not routed
      - 15,092
      - first placement
+   * - 2
+     - base
+     - placement, repaired
+     - +77.9
+     - 0
+     - +2.7
+     - not routed
+     - not routed
+     - 14,202
+     - placement after the RTL fixes
+   * - 2
+     - final
+     - placement, repaired
+     - +80.5
+     - 0
+     - +1.8
+     - not routed
+     - not routed
+     - 14,996
+     - placement after the RTL fixes
