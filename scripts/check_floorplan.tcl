@@ -158,14 +158,15 @@ verdict layers [expr {![dict size $high] && $setting eq "M7"}] \
   "MAX_ROUTING_LAYER is '$setting', [dict size $high] nets above M7 [lrange [dict keys $high] 0 2]"
 
 # Scan chains
-# A chain is traced from scan_in through buffers and scan inputs to scan_out. Before stitching there is
+# A chain is traced from scan_in through buffers, inverters and scan inputs to scan_out. Timing repair
+# may put an inverter pair on a flop output that also feeds the next scan input. Before stitching there is
 # nothing to trace, and the check says so.
 proc driven_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[driven_loads [$out getNet]] }
       }
