@@ -4,12 +4,14 @@ REVISIONS = base final
 SIGNOFF_CONFIG = signoff/srv6_gateway.toml
 PYTHON ?= python3
 
-.PHONY: all test model-test script-test function-signoff layout layout-checks signoff
+.PHONY: all test model-test script-test function-signoff layout layout-checks netlist-checks signoff
 
 all: layout
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/equiv.mk
+include tools/scan_shift.mk
 
 # Reference model and generated cases
 model-test:
@@ -21,6 +23,16 @@ script-test:
 	! $(PYTHON) scripts/check_flow_slack.py placed_setup_base tests/cases/flow_slack/negative.txt tests/cases/flow_slack/empty_pending
 	! $(PYTHON) scripts/check_flow_slack.py placed_setup_base tests/cases/flow_slack/no_wns.txt tests/cases/flow_slack/empty_pending
 	! CHECK_DEF=tests/cases/floorplan_rotated_macro.def openroad -exit -no_init scripts/check_floorplan.tcl > build/check_floorplan_bad.log 2>&1
+
+# Netlist checks of the flow's last database: equivalence with the RTL and a shift through every chain,
+# each also seen to fail on planted faults
+netlist-checks:
+	for rev in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory equiv REV=$$rev || exit 1; \
+	  $(MAKE) --no-print-directory scan-shift REV=$$rev || exit 1; \
+	done
+	$(MAKE) --no-print-directory equiv-faults REV=base
+	$(MAKE) --no-print-directory scan-shift-faults REV=base
 
 # Testbench, coverage of the draw and mutants, one revision after the other
 function-signoff:
@@ -50,6 +62,7 @@ test: | build
 	$(MAKE) function-signoff
 	$(MAKE) layout
 	$(MAKE) layout-checks
+	$(MAKE) netlist-checks
 
 build:
 	mkdir -p build
