@@ -48,3 +48,32 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+
+# Libraries from the clock tree on
+# SLVT joins for the trunk, H-tree and local tree buffers and for timing repair, within the specification's
+# share of cells. The placed database is left as it was, so clock_tree.tcl reads the SLVT LEF itself.
+ifeq ($(LAYOUT_STAGE),late)
+export ASAP7_USE_VT = LVT RVT SLVT
+endif
+
+# Clock tree
+# clock_tree.tcl builds the trunk, the H-tree to 16 taps, the clock-gate copies and the free-running
+# stages; the tree builder builds the local trees below the taps. Repair waits for post_cts.tcl, which
+# reads the constraints of both modes again once the clock arrivals are known. Sign-off read hold at FF
+# up to 15 ps worse than the flow on the input registers, which get a margin of their own.
+export PRE_CTS_TCL = $(FLOW_DIR)clock_tree.tcl
+export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
+export CONSTRAINTS_SDC = $(FLOW_DIR)../constraints/func.sdc
+export SHIFT_SDC = $(FLOW_DIR)../constraints/shift.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 8
+export INPUT_HOLD_MARGIN = 15
+
+# Global and detailed routing
+# ASAP7 has no antenna rules. Detailed routing starts only when setup at global route is within
+# ROUTE_WNS_FLOOR (ps) of being met.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export ROUTE_WNS_FLOOR = -25

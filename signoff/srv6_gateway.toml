@@ -7,7 +7,8 @@ variant = "base"
 
 [files]
 synth = "build/flow/$variant/synth/srv6_gateway.v"
-def = "build/flow/$variant/srv6_gateway-placed.def"
+def = "build/flow/$variant/srv6_gateway-final.def"
+gds = "build/flow/$variant/srv6_gateway-final.gds"
 
 [[mode]]
 name = "func"
