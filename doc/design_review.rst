@@ -65,7 +65,9 @@ misses a limit, and *minor* otherwise.
      - serious
      - Every sink behind the same gate depth, gates cloned per local tree, free-running sinks
        given a matching delay.
-     - Open: the clock tree is not built yet.
+     - Run 3 (clock tree and routing): insertion and skew at SS after extraction split into gated
+       sinks, free-running sinks, SRAM pins and port registers, by the project's clock report
+       (base 347.9 / 50.5 ps, final 358.6 / 46.7 ps). Not yet run at FF.
    * - 8
      - IR drop judged at TT while the limit is at SS: 2.7% at TT is near 3.0% at SS.
      - serious
@@ -88,7 +90,8 @@ misses a limit, and *minor* otherwise.
      - minor
      - The placed count is budgeted at 72,000 to 78,000. SRAM clock pins may be clocked slightly
        early within the skew limit, and the kit's delay cells may be used for hold.
-     - Open: hold repair has not run yet.
+     - Run 3: hold repair after the tree inserted 4,472 buffers (base) and 4,432 (final), and the
+       placed count stays within the budget. Buffers per SRAM input are not yet reported.
    * - 12
      - The write interlock either starves APB (at full rate some header is always between its
        reads) or, if it waits only while frozen, lets a commit in during the first unfrozen

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one layout run of one revision. Slack is at SS with 5% derates, in ps; hold before the
-clock tree is not repaired. Area is the standard-cell area (cells and taps) in um2. A record of each
+clock tree is not repaired. Area is the standard-cell area in um2, with taps at placement and without them after routing. A record of each
 run that decided something stands beside this table.
 
 .. list-table::
@@ -58,3 +58,23 @@ run that decided something stands beside this table.
      - not routed
      - 14,996
      - placement after the RTL fixes
+   * - 3
+     - base
+     - GDS
+     - +48.1
+     - 0
+     - +7.8
+     - none short of tracks
+     - 16
+     - 14,830
+     - clock tree and routing
+   * - 3
+     - final
+     - GDS
+     - +38.0
+     - 0
+     - +7.7
+     - none short of tracks
+     - 16
+     - not read
+     - clock tree and routing
