@@ -543,18 +543,24 @@ Clock tree
 ==========
 
 ``core_clk`` enters at the southeast corner, and nearly every sink lies 250 to 450 um away,
-against an insertion limit of 380 ps and a skew limit of 60 ps at SS. A trunk on M6 and M7 with a
-double-width, double-spacing rule runs from the pin to the core centre (about 230 um), and an
-H-tree of SLVT buffers spreads it to 16 taps (about 175 um more), four a lane. The tree builder
-builds only the local trees below the taps, SRAM clock pins included. About 170 ps is then left
-for a local tree, so local trees use SLVT or LVT buffers.
+against an insertion limit of 380 ps and a skew limit of 60 ps at SS. With LVT buffers alone the
+tree builder gave 420 ps from the corner pin, so the tree is built of SLVT buffers. Two trunk
+stages on M6 and M7 run from the pin to the core centre, and an H-tree with buffers at the centre
+and at four branch points spreads the clock to 16 taps, four a lane. The trunk has a
+double-spacing rule. A double-width rule was tried, but the router tapered every trunk segment
+back to the minimum width, which cost 59 ps on one segment.
 
-The tree builder does not balance gated branches against free-running ones. Every sink therefore
-sits behind the same depth of clock gate: one gate for each register group, cloned for each local
-tree, and free-running sinks (SRAM clock pins, synchronizers, the output stage) get a matching
-delay. Insertion and skew are measured from the pin at SS after extraction, split into gated
-sinks, free-running sinks, SRAM pins and port registers. ``apb_clk`` gets a small tree of its
-own in the west strip.
+The tree builder does not balance gated branches against free-running ones, and a net that it
+builds alone is not balanced against the others. Every clock gate is therefore copied into each
+tap region that holds at least 16 of its registers, and the free-running sinks of each region
+(SRAM clock pins, synchronizers, the output stage) sit behind one buffer that matches a gate's
+delay. These hand-built cells are kept as they are, and the tree builder then builds the local
+trees from the port, balancing the gate copies against the free-running stages with a skew
+target of 30 ps.
+
+Insertion and skew are measured from the pin at SS after extraction, split into gated sinks,
+free-running sinks, SRAM pins and port registers. ``apb_clk`` gets a small tree of its own in the
+west strip.
 
 Power grid
 ==========
