@@ -30,8 +30,10 @@ proc columns::channel {} {
   return [expr {($x1 - $x0 - $west_strip - $east_strip - $column_count * $macro_width) / 7.0}]
 }
 
-# Left edge of column k, on the site grid. Columns 1 and 2, 3 and 4 and so on stand back to back; a
-# channel opens after every even column.
+# Left edge of column k. Columns 1 and 2, 3 and 4 and so on stand back to back; a channel opens
+# after every even column.
+# Only the column after a channel is snapped to the site grid. Its partner abuts it exactly, because
+# a snap there leaves the two M4 obstructions 20 nm apart, under the M4 spacing rule.
 proc columns::left {k} {
   variable macro_width
   variable west_strip
@@ -39,10 +41,13 @@ proc columns::left {k} {
   lassign [core] x0
   set x [expr {$x0 + $west_strip}]
   for {set column 1} {$column <= $k} {incr column} {
-    set x [expr {$x + $macro_width + ($column % 2 ? [channel] : 0)}]
-    set x [expr {ceil($x / $site - 1e-6) * $site}]
+    if {$column % 2} {
+      set x [expr {ceil(($x + $macro_width + [channel]) / $site - 1e-6) * $site}]
+    } else {
+      set x [expr {$x + $macro_width}]
+    }
   }
-  return $x
+  return [expr {round($x * 1000) / 1000.0}]
 }
 
 # Even columns face east and odd ones west, so every pin face looks into a channel.
