@@ -26,6 +26,7 @@ script-test:
 	! $(PYTHON) scripts/check_route.py base tests/cases/route_check/route_markers.json tests/cases/route_check/final_negative.json tests/cases/flow_slack/empty_pending
 	! $(PYTHON) scripts/check_route.py base tests/cases/route_check/route_clean.json tests/cases/route_check/final_no_hold.json tests/cases/flow_slack/empty_pending
 	! VT_DEF=tests/cases/vt_slvt_heavy.def openroad -exit -no_init scripts/vt_share.tcl > build/vt_share_bad.log 2>&1
+	! $(PYTHON) scripts/power_sources.py - tests/cases/power_straps.def tests/cases/power_straps_shifted.def
 	! CLOCK_DEF=tests/cases/clock_skewed.def CLOCK_SDC=tests/cases/clock_skewed.sdc openroad -exit -no_init scripts/clock_report.tcl > build/clock_report_bad.log 2>&1
 
 # Netlist checks of the flow's last database: equivalence with the RTL and a shift through every chain,
@@ -64,6 +65,8 @@ layout-checks:
 	  CLOCK_DEF=build/flow/$$rev/srv6_gateway-final.def CLOCK_SPEF=build/flow/$$rev/srv6_gateway-final.spef \
 	    openroad -exit -no_init scripts/clock_report.tcl || exit 1; \
 	done
+	$(PYTHON) scripts/power_sources.py build/power_sources.toml $(foreach rev,$(REVISIONS),build/flow/$(rev)/srv6_gateway-final.def)
+	cmp build/power_sources.toml signoff/srv6_gateway.power.toml
 
 # What CI runs
 test: | build

@@ -575,6 +575,14 @@ about as much again, near 2 W/mm2 over the core. The drop is analysed with feed 
 block's M7 straps cross the chip's M8 straps, not along whole straps. The block is one level, so
 it takes the whole 3%. The chip mesh above it has a budget of its own in the chip's plan.
 
+We take the chip's M8 mesh to have one VDD and one VSS strap every 20 um, running east to west,
+with VDD straps 5 um and VSS straps 15 um above the die's south edge plus multiples of the pitch.
+The block's M7 straps (0.544 um wide, a VDD and VSS pair every 10.8 um) cross them at 270 VDD and
+248 VSS points, and these are the only places where current enters the block in the analysis. A
+chip that places the block at another offset moves the points by less than half a pitch, which
+changes no M7 strap's distance to its nearest point by more than 10 um. The list of points is
+generated from the routed DEF of both revisions, which must give the same straps.
+
 Hierarchy
 =========
 

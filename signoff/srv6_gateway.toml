@@ -1,4 +1,4 @@
-include = "signoff/srv6_gateway.limits.toml"
+include = ["signoff/srv6_gateway.limits.toml", "signoff/srv6_gateway.power.toml"]
 name = "srv6_gateway-$variant"
 design = "designs/srv6_gateway-$variant.json"
 
