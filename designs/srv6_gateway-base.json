@@ -66,6 +66,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=resets",
+      "+test=resets +period_ns=10 +apb_period_ns=10",
       "+test=registers",
       "+test=updates"
     ]

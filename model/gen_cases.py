@@ -32,7 +32,7 @@ FLAG_NO_CHECK = 0x08   # response not checked (transfer cut by a reset)
 HEADER_END_GROUP = 0xFF
 
 # memory depths of the bench
-APB_DEPTH = 1024
+APB_DEPTH = 2048
 HDR_DEPTH = 1024
 
 
@@ -520,9 +520,10 @@ def run_stalls(revision):
     return run
 
 
-def stall_image(run, lane, vnis):
+def stall_image(run, lane, vnis, image=None):
     """An image in which each VNI hits in one way, with its own policy and list."""
-    image = TableImage()
+    if image is None:
+        image = TableImage()
     rnd = run.random
     classes = [0x0A00 + k for k in range(4)]
     for k, vni in enumerate(vnis):
@@ -568,7 +569,6 @@ def repoint(run, lane, image, vni, policy, sid_list):
     raise AssertionError("VNI not loaded")
 
 
-INTERLOCK_LANE = 1
 CAPTURE_LANE = 2
 STALL_PREFIX = 8
 
@@ -579,81 +579,102 @@ def background_lanes(run, skip, group, images):
             random_headers(run, group, lane, images[lane], 32)
 
 
+INTERLOCK_GROUPS = 10
+
+
 def run_interlock(revision):
-    """Lane 1 is stalled with a header held after its VNI read, three times over.
-    Round A (headers 0): APB 1 repoints VNI A and writes the policy's lower words, APB 2 is the
-    class-map commit that must wait, APB 3 rewrites the old list and reads back.
-    Round B (headers 1): APB 4 repoints VNI B and writes the lower word of SID bank 0, APB 5 is
-    the SID commit that must wait, APB 6 rewrites the rest and the old policy and reads back.
-    Round C (headers 2): APB 7 repoints VNI C and writes the policy's lower words, APB 8 is the
-    commit that times out, APB 9 repeats it and reads the entry back.
-    Headers 3: lane 1 after the repoints. Headers 4: traffic on the other lanes.
+    """Every lane in turn is stalled with a header held after its VNI read, three times over,
+    while the other lanes carry traffic. For lane L the APB groups start at b = 1 + 10L.
+    Round A (headers 0): APB b commits and reads back an entry of the next lane's class map,
+    which must not wait. APB b+1 repoints VNI A and writes the policy's lower words, APB b+2 is
+    the class-map commit that must wait, APB b+3 rewrites the old list and reads back.
+    Round B (headers 1): APB b+4 repoints VNI B and writes the lower word of SID bank 0, APB b+5
+    is the SID commit that must wait, APB b+6 rewrites the rest and the old policy and reads back.
+    Round C (headers 2): APB b+7 repoints VNI C and writes the policy's lower words, APB b+8 is
+    the commit that times out, APB b+9 repeats it and reads the entry back.
+    Headers 3: the lane after the repoints. Headers 4: the lane's own traffic, sent in a loop
+    while other lanes are stalled, on entries that no round changes.
     APB 0: registers and tables."""
     run = Run("interlock", revision, 4)
-    lane = INTERLOCK_LANE
     rnd = run.random
     run.apb_group(0)
     random_registers(run)
     vnis = [0x0C0001, 0x0C0002, 0x0C0003]
-    image = stall_image(run, lane, vnis + [0x0C0101, 0x0C0102, 0x0C0103])
-    # the last three VNIs only hold the replacement policies and lists
-    replacement = {vni: image.entry(vni + 0x100) for vni in vnis}
-    images = [random_image(rnd, 3, 1, 2, 2, PROBE_INDICES) for _ in range(gm.LANES)]
-    images[lane] = image
-    for l in range(gm.LANES):
-        load_image(run, l, images[l])
+    images = []
+    traffic = []
+    for lane in range(gm.LANES):
+        own = random_image(rnd, 3, 1, 2, 2, PROBE_INDICES + tuple(range(0x10, 0x30)))
+        traffic.append(TableImage(own.vni_slots, own.class_map, own.sid, list(own.hits), list(own.misses)))
+        # the last three VNIs only hold the replacement policies and lists
+        images.append(stall_image(run, lane, vnis + [vni + 0x100 for vni in vnis], own))
+    for lane in range(gm.LANES):
+        load_image(run, lane, images[lane])
 
-    prefixes = []
-    for group, vni in enumerate(vnis):
-        prefixes.append([run.header(group, lane, *matching_header(run, image, vni))
-                         for _ in range(STALL_PREFIX)])
-    old = {vni: image.entry(vni) for vni in vnis}
-    old = {vni: (e.policy, e.sid_list) for vni, e in old.items()}
+    old = []
+    for lane, image in enumerate(images):
+        for group, vni in enumerate(vnis):
+            for _ in range(STALL_PREFIX):
+                run.header(group, lane, *matching_header(run, image, vni))
+        old.append({vni: (image.entry(vni).policy, image.entry(vni).sid_list) for vni in vnis})
 
-    # round A
-    run.apb_group(1)
-    policy, sid_list = old[vnis[0]]
-    repoint(run, lane, image, vnis[0], replacement[vnis[0]].policy, replacement[vnis[0]].sid_list)
-    rewrite_entry(run, lane, gm.TABLE_CLASS_MAP, policy, rnd.randrange(1 << 128), waiting_commit_group=2)
-    run.apb_group(3)
-    for bank in range(4):
-        rewrite_entry(run, lane, gm.TABLE_SID_BANK0 + bank, sid_list, rnd.randrange(1 << 64))
-    for word in range(4):
-        run.read(gm.table_address(lane, gm.TABLE_CLASS_MAP, policy, word))
-    for bank in range(4):
-        run.read(gm.table_address(lane, gm.TABLE_SID_BANK0 + bank, sid_list, 1))
+    for lane, image in enumerate(images):
+        first = 1 + INTERLOCK_GROUPS * lane
+        replacement = {vni: image.entry(vni + 0x100) for vni in vnis}
 
-    # round B
-    run.apb_group(4)
-    policy, sid_list = old[vnis[1]]
-    repoint(run, lane, image, vnis[1], replacement[vnis[1]].policy, replacement[vnis[1]].sid_list)
-    rewrite_entry(run, lane, gm.TABLE_SID_BANK0, sid_list, rnd.randrange(1 << 64), waiting_commit_group=5)
-    run.apb_group(6)
-    for bank in range(1, 4):
-        rewrite_entry(run, lane, gm.TABLE_SID_BANK0 + bank, sid_list, rnd.randrange(1 << 64))
-    rewrite_entry(run, lane, gm.TABLE_CLASS_MAP, policy, rnd.randrange(1 << 128))
-    for bank in range(4):
-        run.read(gm.table_address(lane, gm.TABLE_SID_BANK0 + bank, sid_list, 0))
+        # round A, after a commit on the next lane
+        run.apb_group(first)
+        neighbour = (lane + 1) % gm.LANES
+        value = rnd.randrange(1 << 128)
+        rewrite_entry(run, neighbour, gm.TABLE_CLASS_MAP, PROBE_INDICES[0], value)
+        for word in range(4):
+            run.read(gm.table_address(neighbour, gm.TABLE_CLASS_MAP, PROBE_INDICES[0], word))
+        run.apb_group(first + 1)
+        policy, sid_list = old[lane][vnis[0]]
+        repoint(run, lane, image, vnis[0], replacement[vnis[0]].policy, replacement[vnis[0]].sid_list)
+        rewrite_entry(run, lane, gm.TABLE_CLASS_MAP, policy, rnd.randrange(1 << 128),
+                      waiting_commit_group=first + 2)
+        run.apb_group(first + 3)
+        for bank in range(4):
+            rewrite_entry(run, lane, gm.TABLE_SID_BANK0 + bank, sid_list, rnd.randrange(1 << 64))
+        for word in range(4):
+            run.read(gm.table_address(lane, gm.TABLE_CLASS_MAP, policy, word))
+        for bank in range(4):
+            run.read(gm.table_address(lane, gm.TABLE_SID_BANK0 + bank, sid_list, 1))
 
-    # round C: the commit is dropped after 64 cycles, then repeated alone
-    run.apb_group(7)
-    policy, sid_list = old[vnis[2]]
-    repoint(run, lane, image, vnis[2], replacement[vnis[2]].policy, replacement[vnis[2]].sid_list)
-    value = rnd.randrange(1 << 128)
-    for word in range(3):
-        run.write(gm.table_address(lane, gm.TABLE_CLASS_MAP, policy, word), (value >> (32 * word)) & 0xFFFFFFFF)
-    run.apb_group(8)
-    run.write_dropped(gm.table_address(lane, gm.TABLE_CLASS_MAP, policy, 3), value >> 96)
-    run.apb_group(9)
-    run.read(gm.table_address(lane, gm.TABLE_CLASS_MAP, policy, 3))
-    run.write(gm.table_address(lane, gm.TABLE_CLASS_MAP, policy, 3), value >> 96)
-    for word in range(4):
-        run.read(gm.table_address(lane, gm.TABLE_CLASS_MAP, policy, word))
+        # round B
+        run.apb_group(first + 4)
+        policy, sid_list = old[lane][vnis[1]]
+        repoint(run, lane, image, vnis[1], replacement[vnis[1]].policy, replacement[vnis[1]].sid_list)
+        rewrite_entry(run, lane, gm.TABLE_SID_BANK0, sid_list, rnd.randrange(1 << 64),
+                      waiting_commit_group=first + 5)
+        run.apb_group(first + 6)
+        for bank in range(1, 4):
+            rewrite_entry(run, lane, gm.TABLE_SID_BANK0 + bank, sid_list, rnd.randrange(1 << 64))
+        rewrite_entry(run, lane, gm.TABLE_CLASS_MAP, policy, rnd.randrange(1 << 128))
+        for bank in range(4):
+            run.read(gm.table_address(lane, gm.TABLE_SID_BANK0 + bank, sid_list, 0))
 
-    for vni in vnis:
-        for _ in range(2):
-            run.header(3, lane, *matching_header(run, image, vni))
-    background_lanes(run, lane, 4, images)
+        # round C: the commit is dropped after 64 cycles, then repeated alone
+        run.apb_group(first + 7)
+        policy, sid_list = old[lane][vnis[2]]
+        repoint(run, lane, image, vnis[2], replacement[vnis[2]].policy, replacement[vnis[2]].sid_list)
+        value = rnd.randrange(1 << 128)
+        for word in range(3):
+            run.write(gm.table_address(lane, gm.TABLE_CLASS_MAP, policy, word), (value >> (32 * word)) & 0xFFFFFFFF)
+        run.apb_group(first + 8)
+        run.write_dropped(gm.table_address(lane, gm.TABLE_CLASS_MAP, policy, 3), value >> 96)
+        run.apb_group(first + 9)
+        run.read(gm.table_address(lane, gm.TABLE_CLASS_MAP, policy, 3))
+        run.write(gm.table_address(lane, gm.TABLE_CLASS_MAP, policy, 3), value >> 96)
+        for word in range(4):
+            run.read(gm.table_address(lane, gm.TABLE_CLASS_MAP, policy, word))
+
+        for vni in vnis:
+            for _ in range(2):
+                run.header(3, lane, *matching_header(run, image, vni))
+
+    for lane in range(gm.LANES):
+        random_headers(run, 4, lane, traffic[lane], 32)
     return run
 
 
@@ -813,10 +834,10 @@ def run_resets(revision):
 
 
 def run_registers(revision):
-    """APB 0: the register map, every PSLVERR case, the staging register, table read-back and
-    the tables for the traffic. Headers 0: traffic whose counts the bench compares with the
-    counters. APB 1: accesses while the core domain is in reset (PSLVERR, no effect). APB 2:
-    reads showing that they had no effect."""
+    """APB 0: the register map, every PSLVERR case, the staging register, table read-back, a
+    word of its own in every table of every lane, and the tables for the traffic. Headers 0:
+    traffic whose counts the bench compares with the counters. APB 1: accesses while the core
+    domain is in reset (PSLVERR, no effect). APB 2: reads showing that they had no effect."""
     run = Run("registers", revision, 9)
     rnd = run.random
     lanes = gm.LANES
@@ -894,6 +915,16 @@ def run_registers(revision):
                 run.write(gm.table_address(lane, table, 0xFF, word), 0xFFFFFFFF)
             for word in range(gm.table_words(table)):
                 run.read(gm.table_address(lane, table, 0xFF, word) | word)
+
+    # every table of every lane holds words of its own, all written before any is read
+    for lane in range(lanes):
+        for table in range(9):
+            for word in range(gm.table_words(table)):
+                run.write(gm.table_address(lane, table, 0xFE, word), 0xC3000000 | (lane << 16) | (table << 8) | word)
+    for lane in range(lanes):
+        for table in range(9):
+            for word in range(gm.table_words(table)):
+                run.read(gm.table_address(lane, table, 0xFE, word))
 
     # tables for the traffic, with one miss VNI a lane
     images = []

@@ -4,10 +4,10 @@
 module srv6_gateway_tb;
 
   localparam int LANES = 4;
-  localparam int APB_DEPTH = 1024;
+  localparam int APB_DEPTH = 2048;
   localparam int HDR_DEPTH = 1024;
   localparam int RING = 32;
-  localparam int MAX_GROUPS = 32;
+  localparam int MAX_GROUPS = 64;
   localparam int STALL_PREFIX = 8;
   localparam int LATENCY = 13;
   localparam int RESET_CORE_CYCLES = 32;
@@ -15,7 +15,6 @@ module srv6_gateway_tb;
   localparam int INTERLOCK_TIMEOUT = 64;
   // an APB transfer this many apb_clk cycles after core_rst_n rises is served normally
   localparam int CORE_RESET_APB_WINDOW = 8;
-  localparam real APB_PERIOD_NS = 5.0;
   localparam real WATCHDOG_NS = 400000.0;
 
 `ifdef SRH_THIRD_TLV
@@ -144,12 +143,15 @@ module srv6_gateway_tb;
   end
 
   // apb_clk starts at an odd phase, since the clocks are asynchronous
+  real apb_period_ns = 5.0;
+
   initial begin
+    void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
     apb_clk = 1'b0;
     #0.613;
     forever begin
-      #(APB_PERIOD_NS / 2.0) apb_clk = 1'b1;
-      #(APB_PERIOD_NS / 2.0) apb_clk = 1'b0;
+      #(apb_period_ns / 2.0) apb_clk = 1'b1;
+      #(apb_period_ns / 2.0) apb_clk = 1'b0;
     end
   end
 
@@ -298,9 +300,9 @@ module srv6_gateway_tb;
 
       if (core_in_reset && cycle > core_assert_cycle + 8) begin
         if (hdr_in_tready[l] !== 1'b0)
-          fail({lane_text(l), ": hdr_in_tready high while in reset"});
+          fail($sformatf("%s: hdr_in_tready %b while in reset", lane_text(l), hdr_in_tready[l]));
         if (hdr_out_tvalid[l] !== 1'b0)
-          fail({lane_text(l), ": hdr_out_tvalid high while in reset"});
+          fail($sformatf("%s: hdr_out_tvalid %b while in reset", lane_text(l), hdr_out_tvalid[l]));
       end
 
       // hdr_in_tready is low in the cycle after an accept
@@ -763,6 +765,8 @@ module srv6_gateway_tb;
     end
   endtask
 
+  // Every receiver holds hdr_out_tready low from power-up until after the first reset, so that
+  // in a four-state run an output valid that only a ready receiver would clear stays unknown.
   task automatic start();
     core_rst_n <= 1'b0;
     apb_rst_n <= 1'b0;
@@ -788,7 +792,7 @@ module srv6_gateway_tb;
       prev_accept[l] = 1'b0;
       ready_history[l] = '0;
       history_len[l] = 0;
-      ready_mode[l] = READY_HIGH;
+      ready_mode[l] = READY_LOW;
       ready_pattern[l] = '1;
       ready_pattern_len[l] = 1;
       ready_phase[l] = 0;
@@ -805,6 +809,7 @@ module srv6_gateway_tb;
     released_once = 1'b1;
     apb_cycles(CORE_RESET_APB_WINDOW + 1);
     apb_expect_read(REG_ID, {16'h5336, 8'(REVISION_CODE), 8'(LANES)}, "ID");
+    ready_all(READY_HIGH);
   endtask
 
   task automatic check_counters();
@@ -1008,56 +1013,67 @@ module srv6_gateway_tb;
     finish_run();
   endtask
 
-  // Write interlock: a header held after its VNI read keeps the old policy and list while they
-  // are rewritten, then a commit held past the time-out ends with PSLVERR and is repeated.
+  // Write interlock, on every lane in turn while the others carry traffic: a header held after
+  // its VNI read keeps the old policy and list while they are rewritten, a commit to the next
+  // lane meanwhile ends at once, and a commit held past the time-out ends with PSLVERR and is
+  // repeated.
+  localparam int INTERLOCK_GROUPS = 10;
+
   task automatic run_interlock();
-    localparam int LANE = 1;
     bit found;
     logic error;
     longint began;
-    int others;
+    int first;
     start();
     apb_group(0);
-    others = ((1 << LANES) - 1) & ~(1 << LANE);
-    for (int l = 0; l < LANES; l++)
-      if (l != LANE)
-        feed_start(l, 4, 1'b1);
+    feed_all(4, 1'b1);
 
-    // class-map commit waits
-    stall_at(LANE, 0, 2, found);
-    if (found) begin
-      apb_group(1);
-      waiting_commit(LANE, 2);
-      apb_group(3);
-      stall_release(LANE);
+    for (int lane = 0; lane < LANES; lane++) begin
+      first = 1 + INTERLOCK_GROUPS * lane;
+      drain(1 << lane);
+
+      // class-map commit waits, one on the next lane does not
+      stall_at(lane, 0, 2, found);
+      if (found) begin
+        for (int i = apb_group_first[first]; i < apb_group_end(first); i++) begin
+          apb_op(i, error);
+          if (apb_last_length >= INTERLOCK_TIMEOUT)
+            fail($sformatf("lane %0d held: an access to lane %0d took %0d cycles", lane,
+                           (lane + 1) % LANES, apb_last_length));
+        end
+        apb_group(first + 1);
+        waiting_commit(lane, first + 2);
+        apb_group(first + 3);
+        stall_release(lane);
+      end
+
+      // SID commit waits
+      stall_at(lane, 1, 2, found);
+      if (found) begin
+        apb_group(first + 4);
+        waiting_commit(lane, first + 5);
+        apb_group(first + 6);
+        stall_release(lane);
+      end
+
+      // time-out
+      stall_at(lane, 2, 2, found);
+      if (found) begin
+        apb_group(first + 7);
+        began = cycle;
+        apb_op(apb_group_first[first + 8], error);
+        if (cycle - began < longint'(INTERLOCK_TIMEOUT))
+          fail($sformatf("lane %0d: interlock time-out after %0d cycles", lane, cycle - began));
+        $display("lane %0d interlock time-out: the commit ended after %0d core cycles", lane, cycle - began);
+        count_timeouts[lane]++;
+        stall_release(lane);
+        apb_group(first + 9);
+      end
+
+      feed_start(lane, 3, 1'b0);
+      drain(1 << lane);
+      feed_start(lane, 4, 1'b1);
     end
-
-    // SID commit waits
-    stall_at(LANE, 1, 2, found);
-    if (found) begin
-      apb_group(4);
-      waiting_commit(LANE, 5);
-      apb_group(6);
-      stall_release(LANE);
-    end
-
-    // time-out
-    stall_at(LANE, 2, 2, found);
-    if (found) begin
-      apb_group(7);
-      began = cycle;
-      apb_op(apb_group_first[8], error);
-      if (cycle - began < longint'(INTERLOCK_TIMEOUT))
-        fail($sformatf("interlock time-out after %0d cycles", cycle - began));
-      $display("interlock time-out: the commit ended after %0d core cycles", cycle - began);
-      count_timeouts[LANE]++;
-      stall_release(LANE);
-      apb_group(9);
-    end
-
-    feed_start(LANE, 3, 1'b0);
-    drain(1 << LANE);
-    drain(others);
     finish_run();
   endtask
 
@@ -1193,7 +1209,8 @@ module srv6_gateway_tb;
   endtask
 
   // Both resets together in mid-traffic, then resets of each kind started in every cycle of an
-  // APB transfer into the core.
+  // APB transfer into the core. A second run gives both clocks the shift-mode period of 10 ns,
+  // where an APB reset can drop the request while the core half is still decoding it.
   int outcome_new;
   int outcome_old;
   int outcome_error;
@@ -1268,8 +1285,9 @@ module srv6_gateway_tb;
           apb_transfer(1'b1, PROBE_HIGH, next_value[63:32], rdata, commit_error, aborted);
       end
       begin
-        while (!apb_busy)
-          @(posedge core_clk);
+        // Offset 0 asserts the reset at the first core edge after apb_psel rises, so that with
+        // both clocks at 10 ns it still lands in the transfer's first APB cycle.
+        wait (apb_busy);
         repeat (offset) @(posedge core_clk);
         reset_pulse(core, apb);
       end
@@ -1357,7 +1375,8 @@ module srv6_gateway_tb;
     finish_run();
   endtask
 
-  // Register map, every PSLVERR case and the counters after traffic drains
+  // Register map, every PSLVERR case, a word of its own in every table of every lane, and the
+  // counters after traffic drains
   task automatic run_registers();
     start();
     apb_group(0);
