@@ -48,6 +48,8 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)port_buffers.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)port_buffers.tcl
 
 # Libraries from the clock tree on
 # SLVT joins for the trunk, H-tree and local tree buffers and for timing repair, within the specification's
@@ -68,6 +70,8 @@ export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 export CONSTRAINTS_SDC = $(FLOW_DIR)../constraints/func.sdc
 export SHIFT_SDC = $(FLOW_DIR)../constraints/shift.sdc
 export SETUP_SLACK_MARGIN = 10
+# Repair after the tree must not remove port buffers either, so its buffer removal is off.
+export SKIP_BUFFER_REMOVAL = 1
 export HOLD_SLACK_MARGIN = 8
 export INPUT_HOLD_MARGIN = 15
 
