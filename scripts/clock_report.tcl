@@ -1,4 +1,4 @@
-# core_clk insertion delay and skew at SS, by group of sinks. From the project root, on a layout:
+# core_clk insertion delay and skew at SS (or CLOCK_CORNER=FF), by group of sinks. From the project root:
 #   CLOCK_DEF=build/flow/base/srv6_gateway-final.def CLOCK_SPEF=build/flow/base/srv6_gateway-final.spef \
 #     openroad -exit -no_init scripts/clock_report.tcl
 # Sourced in a layout session that already holds the design, it reports on that design as it is timed.
@@ -14,22 +14,18 @@ proc verdict {name ok text} {
 }
 
 # Design
-# Standalone, the slow corner alone is loaded, so every time below is an SS time.
+# Standalone, one corner alone is loaded, SS unless CLOCK_CORNER names FF, so every time below is at
+# that corner. The limits are the SS targets at either corner.
 if {[info exists ::env(CLOCK_DEF)]} {
   set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach flavour {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-    set vt [dict get {L LVT R RVT SL SLVT} $flavour]
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  set report_corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
+  if {$report_corner ni {SS FF}} {
+    puts "FAIL  corner               CLOCK_CORNER is $report_corner, not SS or FF"
+    exit 1
   }
-  foreach sram {fakeram_256x64 fakeram_256x128} {
-    read_lef $platform/lef/$sram.lef
-    read_liberty $platform/lib/NLDM/$sram.lib
-  }
+  source [file join [file dirname [info script]] corner_libraries.tcl]
+  read_layout_lefs $platform
+  read_corner_libraries $platform $report_corner
   read_def $::env(CLOCK_DEF)
   set ::clock_tree_built 1
   read_sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/func.sdc"}]
@@ -46,6 +42,7 @@ if {[info exists ::env(CLOCK_DEF)]} {
   set scene ""
 } else {
   set scene [expr {[info exists ::env(CLOCK_SCENE)] ? $::env(CLOCK_SCENE) : "slow"}]
+  set report_corner [expr {$scene eq "fast" ? "FF" : $scene eq "slow" ? "SS" : $scene}]
   set source "the session's parasitics, scene $scene"
 }
 set block [ord::get_db_block]
@@ -111,7 +108,7 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
 }
 
 # Report
-puts "core_clk at SS, latest arrival at the rising edge, from $source"
+puts "core_clk at $report_corner, latest arrival at the rising edge, from $source"
 puts [format "%-20s %7s %8s %8s %8s %8s" group sinks min mean max spread]
 set all {}
 set registers {}
