@@ -4,7 +4,7 @@ REVISIONS = base final
 SIGNOFF_CONFIG = signoff/srv6_gateway.toml
 PYTHON ?= python3
 
-.PHONY: all test model-test script-test xcheck function-signoff layout layout-checks netlist-checks netlist-faults revision-pair handoff signoff
+.PHONY: all test model-test script-test xcheck function-signoff layout layout-checks netlist-checks netlist-faults revision-pair handoff pictures signoff
 
 all: handoff
 
@@ -96,6 +96,15 @@ revision-%: | build
 	$(MAKE) --no-print-directory layout-checks REV=$*
 	$(MAKE) --no-print-directory netlist-checks REV=$*
 	$(MAKE) --no-print-directory views REV=$*
+
+# Pictures for runs/: each routed revision, and its congestion after global routing
+pictures:
+	for rev in $(REVISIONS); do \
+	  DESIGN_DEF=build/flow/$$rev/srv6_gateway-final.def PICTURE=$(CURDIR)/runs/$$rev-routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/picture-$$rev.log 2>&1 || exit 1; \
+	  $(PYTHON) scripts/congestion_picture.py build/flow/$$rev/srv6_gateway-placed.def \
+	    build/flow/$$rev/reports/asap7/srv6_gateway/$$rev/congestion_post_recover_power.rpt runs/$$rev-congestion.png || exit 1; \
+	done
 
 # Checks that compare the two revisions, and the base revision's pins with those fixed at RTL freeze
 revision-pair:
