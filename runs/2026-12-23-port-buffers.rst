@@ -57,3 +57,17 @@ revision meets logic directly.
 
 No gcell edge was short of physical tracks in any of these runs. Slack moves by up to 14 ps from
 run to run with no change to the logic, since the held cells steer the repair onto other moves.
+
+Congestion
+----------
+
+.. image:: base-congestion.png
+   :width: 600
+   :alt: overflowed gcell edges of the base revision after global routing
+
+The global router's overflow in run 6 is small and local: 255 tracks over the derated capacity on
+236 gcell edges in the base revision, 460 on 438 in the final one (``make pictures``). Both have
+their densest spot at the channel between lanes 1 and 2, beside lane 2's VNI and class-map columns,
+where the nets of lane 2's access stage and table port cross. The final revision adds a second spot
+in lane 0's first channel, level with its SID banks, where the third TLV's assembler logic sits.
+Detailed routing cleared both with no marker.
