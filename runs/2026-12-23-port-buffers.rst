@@ -69,5 +69,6 @@ The global router's overflow in run 6 is small and local: 255 tracks over the de
 236 gcell edges in the base revision, 460 on 438 in the final one (``make pictures``). Both have
 their densest spot at the channel between lanes 1 and 2, beside lane 2's VNI and class-map columns,
 where the nets of lane 2's access stage and table port cross. The final revision adds a second spot
-in lane 0's first channel, level with its SID banks, where the third TLV's assembler logic sits.
+in lane 0's first channel, level with its SID banks: 209 overflowed edges lie west of x = 45 um,
+and most of the nets on them are lane 0's assembler nets, which the third TLV enlarges.
 Detailed routing cleared both with no marker.
