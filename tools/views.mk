@@ -14,7 +14,7 @@ VIEWS_TCL = scripts/corner_libraries.tcl scripts/view_constraints.tcl
 
 # Views are written from the last routed database; make final REV=... builds it, and this file never
 # starts the flow.
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/srv6_gateway, .gds .lef .v .pg.v .func.sdc .shift.sdc .pins.txt \
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/srv6_gateway, .gds .odb .lef .v .pg.v .func.sdc .shift.sdc .pins.txt \
 	$(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
 
 .PHONY: views pins pins-compare sram-hold
@@ -45,6 +45,10 @@ $(VIEWS_LOGS):
 
 # Layout
 $(VIEWS_DIR)/srv6_gateway.gds: $(VIEWS_FINAL).gds | $(VIEWS_LOGS)
+	cp $< $@
+
+# The routed database, for the level that takes the block and for ECOs
+$(VIEWS_DIR)/srv6_gateway.odb: $(VIEWS_FINAL).odb | $(VIEWS_LOGS)
 	cp $< $@
 
 $(VIEWS_DIR)/srv6_gateway.pins.txt: $(VIEWS_FINAL).odb scripts/write_pin_table.tcl | $(VIEWS_LOGS)
