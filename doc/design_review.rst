@@ -45,14 +45,16 @@ misses a limit, and *minor* otherwise.
      - serious
      - Utilization is standard cells over the core less the macros, on the placed design before
        the clock tree. The core is sized from it (about 300 x 150 um).
-     - The floorplan check on the placed base and final designs in the one outline (runs/ record of the first placement).
+     - The floorplan check on the placed base and final designs in the one outline. Run 6: 56.7%
+       (base) and 60.0% (final) of the core less the SRAMs.
+       The final revision's logic is 6.5% more than the base's, not 8%, so it stays below 62%.
    * - 5
      - A frozen header reads a list or policy that software freed and rewrote after the
        header's VNI read.
      - serious
      - Class-map and SID commits wait for the headers that have read the VNI map but not yet
        the class map and SID banks (specification, *Write interlock*).
-     - Bench run ``interlock`` (stall after the VNI read, repoint and rewrite, header leaves with the old list and policy).
+     - Bench run ``interlock`` (stall after the VNI read, repoint and rewrite, header leaves with the old list and policy), on every lane in turn.
    * - 6
      - A table-access read in the idle slot overwrites a frozen header's captured SRAM data.
      - serious
@@ -65,14 +67,16 @@ misses a limit, and *minor* otherwise.
      - serious
      - Every sink behind the same gate depth, gates cloned per local tree, free-running sinks
        given a matching delay.
-     - Run 3 (clock tree and routing): insertion and skew at SS after extraction split into gated
-       sinks, free-running sinks, SRAM pins and port registers, by the project's clock report
-       (base 347.9 / 50.5 ps, final 358.6 / 46.7 ps). Not yet run at FF.
+     - The project's clock report on the extracted design, split into gated sinks, free-running
+       sinks, SRAM pins and port registers. Run 6: insertion and skew at SS 344.2 / 35.8 ps (base)
+       and 350.4 / 42.5 ps (final), at FF 248.6 / 34.2 ps and 249.7 / 32.5 ps. Sign-off's clocks
+       check passes on both revisions.
    * - 8
      - IR drop judged at TT while the limit is at SS: 2.7% at TT is near 3.0% at SS.
      - serious
      - Power and drop are analysed at SS, as the specification's limits state.
-     - The locked limits set SS as the power corner. Open: no drop analysis has run yet.
+     - The locked limits set SS as the power corner. Sign-off's ir check at SS, with feed points
+       where the M7 straps cross the chip's M8 mesh: 1.29% (base) and 1.76% (final) in run 6.
    * - 9
      - A class-map selector with a valid bit needs 33 bits, four need 132 of 128.
      - minor
@@ -90,8 +94,11 @@ misses a limit, and *minor* otherwise.
      - minor
      - The placed count is budgeted at 72,000 to 78,000. SRAM clock pins may be clocked slightly
        early within the skew limit, and the kit's delay cells may be used for hold.
-     - Run 3: hold repair after the tree inserted 4,472 buffers (base) and 4,432 (final), and the
-       placed count stays within the budget. Buffers per SRAM input are not yet reported.
+     - The project's SRAM hold report on the routed design. Run 6: 362 hold buffers at SRAM
+       inputs (base) and 495 (final), at most 3 on one input, of 8,455 and 7,933 hold buffers in
+       all. Worst SS setup slack at the SRAM address pins is +76.4 ps (base) and +88.2 ps (final). The routed base
+       design has 93,796 standard cells, over the 72,000 to 78,000 budget, because LANES = 4 is
+       kept for the throughput limit.
    * - 12
      - The write interlock either starves APB (at full rate some header is always between its
        reads) or, if it waits only while frozen, lets a commit in during the first unfrozen
@@ -121,4 +128,4 @@ misses a limit, and *minor* otherwise.
      - serious
      - A commit waits at most 64 core cycles for the interlock, then is dropped with
        ``PSLVERR``. The staging register keeps its words for a repeat.
-     - Bench run ``interlock`` (the 64-cycle drop with ``PSLVERR`` and ``TIMEOUTS``, then the repeated write).
+     - Bench run ``interlock`` (the 64-cycle drop with ``PSLVERR`` and ``TIMEOUTS``, then the repeated write, on every lane, and a commit to the next lane that must not wait).

@@ -1,9 +1,13 @@
 Runs
 ====
 
-Each row is one layout run of one revision. Slack is at SS with 5% derates, in ps; hold before the
-clock tree is not repaired. Area is the standard-cell area in um2, with taps at placement and without them after routing. A record of each
-run that decided something stands beside this table.
+Each row is one layout run of one revision. Setup slack is at SS with 5% derates, in ps, and hold
+is the worse of SS and FF (before the clock tree, hold is not repaired). Overflow is the global
+router's count of tracks over the derated capacity, and from run 3 on no gcell edge was short of
+physical tracks. Area is the standard-cell area in um2, with taps at placement and without them
+after routing. The record column names the record of the run, and whether the figures are the
+flow's or sign-off's. The sign-off figures of each whole run are also in ``runs/signoff.csv``, which
+``signoff run --record`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +82,63 @@ run that decided something stands beside this table.
      - 16
      - not read
      - clock tree and routing
+   * - 4
+     - base
+     - GDS, whole sign-off
+     - +44.5
+     - 0
+     - +7.3
+     - 265
+     - 0
+     - 14,796
+     - first whole sign-off (sign-off's slack and area)
+   * - 4
+     - final
+     - GDS
+     - +34.3
+     - 0
+     - +6.9
+     - 428
+     - 0
+     - not read
+     - first whole sign-off (flow's slack)
+   * - 5
+     - base
+     - GDS
+     - +47.3
+     - 0
+     - +7.6
+     - 254
+     - 0
+     - not read
+     - port buffers (flow's slack)
+   * - 5
+     - final
+     - GDS
+     - +46.2
+     - 0
+     - +6.0
+     - 488
+     - 0
+     - not read
+     - port buffers (flow's slack)
+   * - 6
+     - base
+     - GDS, SIGNOFF PASS
+     - +37.7
+     - 0
+     - +7.6
+     - 290
+     - 0
+     - 14,907
+     - whole sign-off (sign-off's slack and area)
+   * - 6
+     - final
+     - GDS, SIGNOFF PASS
+     - +63.6
+     - 0
+     - +8.1
+     - 510
+     - 0
+     - 15,770
+     - whole sign-off (sign-off's slack and area)
