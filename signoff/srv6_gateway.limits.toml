@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# The specification plans about 72,000 placed cells. Synthesis may give 1.5 times this
-# figure, so the ceiling on synthesized logic cells is 144,000, twice the plan.
+# The specification plans about 72,000 placed cells. The size check allows 1.5 times the
+# planned figure below, so synthesized cells may reach 144,000, twice the plan.
 cells = 96000
 
 [limits]
@@ -90,3 +90,9 @@ min = 2.699
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# Outline, fixed at the base RTL freeze: the frozen core of 326.16 x 163.08 um (57% standard
+# cells over the core less the SRAMs) in a die twice as wide as tall, 330.48 x 165.24 um.
+[[goal]]
+figure = "die_area_um2"
+max = 54610
