@@ -29,6 +29,8 @@ script-test:
 	! $(PYTHON) scripts/check_flow_slack.py placed_setup_base tests/cases/flow_slack/negative.txt tests/cases/flow_slack/empty_pending
 	! $(PYTHON) scripts/check_flow_slack.py placed_setup_base tests/cases/flow_slack/no_wns.txt tests/cases/flow_slack/empty_pending
 	! CHECK_DEF=tests/cases/floorplan_rotated_macro.def openroad -exit -no_init scripts/check_floorplan.tcl > build/check_floorplan_bad.log 2>&1
+	! CHECK_DEF=tests/cases/floorplan_old_outline.def openroad -exit -no_init scripts/check_floorplan.tcl > build/check_outline_bad.log 2>&1
+	grep -q '^FAIL  outline' build/check_outline_bad.log
 	! $(PYTHON) scripts/check_route.py base tests/cases/route_check/route_markers.json tests/cases/route_check/final_negative.json tests/cases/flow_slack/empty_pending
 	! $(PYTHON) scripts/check_route.py base tests/cases/route_check/route_clean.json tests/cases/route_check/final_no_hold.json tests/cases/flow_slack/empty_pending
 	! VT_DEF=tests/cases/vt_slvt_heavy.def openroad -exit -no_init scripts/vt_share.tcl > build/vt_share_bad.log 2>&1
@@ -68,15 +70,15 @@ function-signoff: function-base function-final
 
 # Both revisions side by side to GDS, four threads each
 layout: | build
-	$(MAKE) final REV=base NUM_CORES=4 > build/layout-base.log 2>&1 & base=$$!; \
-	$(MAKE) final REV=final NUM_CORES=4 > build/layout-final.log 2>&1 & final=$$!; \
+	$(MAKE) final REV=base > build/layout-base.log 2>&1 & base=$$!; \
+	$(MAKE) final REV=final > build/layout-final.log 2>&1 & final=$$!; \
 	wait $$base; base_status=$$?; wait $$final; final_status=$$?; \
 	if [ $$base_status -ne 0 ] || [ $$final_status -ne 0 ]; then tail -20 build/layout-base.log build/layout-final.log; false; fi
 
 # Checks of one revision's placed and routed design
 layout-checks:
 	CHECK_DEF=build/flow/$(REV)/srv6_gateway-placed.def openroad -exit -no_init scripts/check_floorplan.tcl
-	$(MAKE) --no-print-directory timing REV=$(REV) NUM_CORES=4
+	$(MAKE) --no-print-directory timing REV=$(REV)
 	$(PYTHON) scripts/check_flow_slack.py placed_setup_$(REV) build/flow/$(REV)/place_timing.txt signoff/pending
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(REV) -j 4 --early build/flow/$(REV)/srv6_gateway-placed.def \
 	  --out build/signoff/early-$(REV)
@@ -92,7 +94,7 @@ layout-checks:
 
 # One revision's layout to GDS, then its checks
 revision-%: | build
-	$(MAKE) --no-print-directory final REV=$* NUM_CORES=4 > build/layout-$*.log 2>&1 || (tail -20 build/layout-$*.log; false)
+	$(MAKE) --no-print-directory final REV=$* > build/layout-$*.log 2>&1 || (tail -20 build/layout-$*.log; false)
 	$(MAKE) --no-print-directory layout-checks REV=$*
 	$(MAKE) --no-print-directory netlist-checks REV=$*
 	$(MAKE) --no-print-directory views REV=$*

@@ -60,7 +60,7 @@ proc columns::slot_bottom {slot} {
   variable slot_pitch
   variable grid
   lassign [core] x0 y0
-  set y [expr {ceil(($y0 + $south_band) / $grid - 1e-6) * $grid}]
+  set y [expr {$y0 + ceil($south_band / $grid - 1e-6) * $grid}]
   return [expr {$y + $slot * $slot_pitch}]
 }
 

@@ -25,12 +25,14 @@ export SDC_FILE = $(FLOW_DIR)../constraints/func.sdc
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
 
 # Floorplan
-# Core 326.16 x 163.08 um, twice as wide as tall, with a 2.16 um margin to the die. The first placed base
-# netlist held 14,381 um2 of standard cells and taps, and the 36 SRAMs take 28,090 um2, so this core gives
-# 14,381 / (53,190 - 28,090) = 57.3% by the specification's definition. Rows (0.27 um) and sites
-# (0.054 um) divide both sides; the SRAM slots sit on the 2.16 um grid where rows and M4 tracks meet.
-export DIE_AREA = 0 0 330.48 167.40
-export CORE_AREA = 2.16 2.16 328.32 165.24
+# Core 326.16 x 163.08 um, fixed at RTL freeze, in a die twice as wide as tall: 2.16 um margins east
+# and west and 1.08 um north and south. The first placed base netlist held 14,381 um2 of standard cells
+# and taps, and the 36 SRAMs take 28,090 um2, so this core gives 14,381 / (53,190 - 28,090) = 57.3% by
+# the specification's definition. Rows (0.27 um) and sites (0.054 um) divide both sides; the SRAM slots
+# sit on the 2.16 um grid, counted from the core, where rows and M4 tracks meet.
+export DIE_AREA = 0 0 330.48 165.24
+export CORE_AREA = 2.16 1.08 328.32 164.16
+override export MAKE_TRACKS = $(FLOW_DIR)tracks.tcl
 export MAX_ROUTING_LAYER = M7
 export MIN_ROUTING_LAYER = M2
 export MACRO_ROWS_HALO_X = 1.08
@@ -41,7 +43,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)pins.tcl
+export POST_PDN_TCL = $(FLOW_DIR)post_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62

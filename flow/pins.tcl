@@ -30,8 +30,17 @@ foreach net [$block getNets] {
   }
 }
 
-# Track offset and pitch of the pin layers
-set tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
+# Track offset and pitch of the pin layers: across the west edge for M4 and M6, along the south and
+# north edges for M5 and M7
+set tracks {}
+foreach {layer axis} {M4 y M5 x M6 y M7 x} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set lines [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]
+  set pitch [expr {([lindex $lines 1] - [lindex $lines 0]) / $unit}]
+  set origin [expr {$axis eq "y" ? [$die yMin] : [$die xMin]}]
+  set offset [expr {fmod(([lindex $lines 0] - $origin) / $unit, $pitch)}]
+  dict set tracks $layer [list $offset $pitch]
+}
 
 # Puts the ports in order along one edge between two positions, alternating between the two layers,
 # each on the first track at or past its share of the span that no strap takes and that lies past the

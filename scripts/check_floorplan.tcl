@@ -29,11 +29,19 @@ set unit [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
+# Outline: the requirements fix a die twice as wide as tall, exactly, in database units.
+verdict outline [expr {[$die dx] == 2 * [$die dy]}] \
+  [format "die %.2f x %.2f um, %.2f um2, width %.4f times the height" [expr {[$die dx] / $unit}] [expr {[$die dy] / $unit}] \
+    [expr {[$die dx] * [$die dy] / $unit / $unit}] [expr {[$die dy] ? double([$die dx]) / [$die dy] : 0}]]
+
 # Utilization
-# The specification's figure is standard cells (taps included, no fill or decap) over the core less the
-# SRAM footprints; the figure with the SRAMs counted is printed beside it.
+# The specification's figure is standard cells (taps and spare cells included, no fill or decap) over
+# the core less the SRAM footprints; the figure with the SRAMs counted is printed beside it, and the
+# spare cells get a line of their own.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_count 0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -45,6 +53,10 @@ foreach inst [$block getInsts] {
   } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+    }
   }
 }
 set core_area [expr {[$core dx] * [$core dy] / $unit / $unit}]
@@ -54,6 +66,10 @@ lassign $util_range low high
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
   [format "%.1f%% of the core less the SRAMs (allowed %s to %s), %.1f%% with the SRAMs; %d cells, %.0f um2 of cells, core %.1f x %.1f um" \
     $utilization $low $high $with_macros [llength $cells] $cell_area [expr {[$core dx] / $unit}] [expr {[$core dy] / $unit}]]
+
+puts [format "NOTE  spare cells        %d cells, %.1f um2, %.2f%% of the cell area, %.2f points of utilization" \
+  $spare_count $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}] \
+  [expr {$core_area > $macro_area ? 100.0 * $spare_area / ($core_area - $macro_area) : 0}]]
 
 # Macros
 set wrong {}
@@ -125,9 +141,11 @@ if {[info exists clock_x] && [dict exists $lane_spans in,3] && $clock_x < [tcl::
 }
 verdict pins [expr {![llength $misplaced]}] "[llength [$block getBTerms]] pins with the supplies, [llength $misplaced] misplaced [lrange $misplaced 0 2]"
 
-# Routing layers: signal wiring, supply wiring and pins stay on M7 and below, and the flow is set so.
+# Routing layers: supply wiring stays on M7 and below, and the flow is set so. Signal wires come later,
+# and sign-off's routing check holds them to M7; a routed DEF is refused here.
 set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
 set high {}
+set routed {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -140,13 +158,7 @@ foreach net [$block getNets] {
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { dict set high [$net getName] [$layer getName] }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {[$layer getRoutingLevel] > $top_level} { dict set high [$net getName] [$layer getName] }
-    }
-  }
+  if {[$net getWire] ne "NULL"} { dict set routed [$net getName] 1 }
 }
 set setting ""
 if {[file exists flow/config.mk]} {
@@ -154,8 +166,8 @@ if {[file exists flow/config.mk]} {
   regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} [read $channel] -> setting
   close $channel
 }
-verdict layers [expr {![dict size $high] && $setting eq "M7"}] \
-  "MAX_ROUTING_LAYER is '$setting', [dict size $high] nets above M7 [lrange [dict keys $high] 0 2]"
+verdict layers [expr {![dict size $high] && ![dict size $routed] && $setting eq "M7"}] \
+  "MAX_ROUTING_LAYER is '$setting', [dict size $high] supply nets above M7 [lrange [dict keys $high] 0 2], [dict size $routed] nets with signal wires"
 
 # Scan chains
 # A chain is traced from scan_in through buffers, inverters and scan inputs to scan_out. Timing repair
