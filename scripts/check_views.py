@@ -10,6 +10,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_pins import read_table  # noqa: E402
 
 SUPPLIES = {"VDD", "VSS"}
+# First line of every written view, in the comment syntax of its format
+GENERATOR = re.compile(r"^(#|/\*) Written by scripts/\S+ for make views REV=\w+, and committed by make views-commit")
 # Nominal voltage of each corner's cells
 CORNER_VOLTAGE = {"SS": 0.63, "TT": 0.70, "FF": 0.77}
 
@@ -47,8 +49,29 @@ def read_liberty(path):
     for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{\s*direction\s*:\s*(\w+)', text, re.M):
         pins[match.group(1)] = match.group(2)
     power = set(re.findall(r'^\s*pg_pin\s*\(\s*"?([^")]+?)"?\s*\)', text, re.M))
-    header = text[:2000]
+    library = re.search(r"^\s*library\s*\(", text, re.M)
+    header = text[:library.start()] if library else ""
     return cells, float(voltage.group(1)) if voltage else None, pins, power, header
+
+
+def header_faults(path, text, corner, mode, written):
+    """What the header of a timing model at CORNER in MODE leaves unsaid."""
+    statements = [
+        (f"model at {corner} (", f"the corner {corner}"),
+        (f"{mode} mode", f"{mode} mode"),
+        ("set_timing_derate -cell_delay", "how the level above applies the derates"),
+        ("no driving cell", "that the clock ports had no driving cell"),
+        (f"insertion at {corner}", "the clock insertion"),
+        ("port budgets", "the port budgets"),
+        ("typical", "that the SRAM views are typical only"),
+    ]
+    faults = [f"{path}: the header does not give {what}" for phrase, what in statements
+              if phrase.lower() not in " ".join(text.split()).lower()]
+    if written and not GENERATOR.match(text):
+        faults.append(f"{path}: the first line does not name the script and make target that wrote it")
+    if "generated-by:" in text:
+        faults.append(f"{path}: the header keeps the router's stamp")
+    return faults
 
 
 def read_netlist_ports(path):
@@ -77,6 +100,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="logical netlist")
     parser.add_argument("--liberty", nargs="+", required=True, help="timing models, named NAME_CORNER.lib")
     parser.add_argument("--design", default="srv6_gateway")
+    parser.add_argument("--written", action="store_true",
+                        help="views as make views writes them, whose first line names their generator")
     arguments = parser.parse_args()
 
     faults = []
@@ -97,6 +122,10 @@ def main():
         if (lef_pins[name][1] in ("POWER", "GROUND")) != (name in SUPPLIES):
             faults.append(f"{arguments.lef}: pin {name} has USE {lef_pins[name][1]}")
     lef_directions = {name: lef_pins[name][0].lower() for name in signals if name in lef_pins}
+    if arguments.written:
+        with open(arguments.lef) as view:
+            if not GENERATOR.match(view.readline()):
+                faults.append(f"{arguments.lef}: the first line does not name the script and make target that wrote it")
     print(f"{arguments.lef}: macro {macro}, size {' x '.join(size) if size else 'none'} um, "
           f"{len(lef_pins)} pins ({len([name for name in lef_pins if name not in SUPPLIES])} signal)")
 
@@ -114,6 +143,7 @@ def main():
     # Timing models
     for path in arguments.liberty:
         corner = re.search(r"_([A-Z]{2})\.lib$", path)
+        mode = "shift" if re.search(r"_shift_[A-Z]{2}\.lib$", path) else "func"
         cells, voltage, pins, power, header = read_liberty(path)
         if not corner or corner.group(1) not in CORNER_VOLTAGE:
             faults.append(f"{path}: no corner SS, TT or FF in the name")
@@ -129,9 +159,9 @@ def main():
             if pins[name] != lef_directions[name]:
                 faults.append(f"{path}: {name} is an {pins[name]}, the abstract says {lef_directions[name]}")
                 break
-        if "typical" not in header:
-            faults.append(f"{path}: the header does not say that the SRAM views are typical only")
-        print(f"{path}: {len(pins)} pins, nominal {voltage} V")
+        if corner:
+            faults.extend(header_faults(path, header, corner.group(1), mode, arguments.written))
+        print(f"{path}: {mode} mode, {len(pins)} pins, nominal {voltage} V")
 
     for fault in faults[:40]:
         print("  " + fault)

@@ -2,8 +2,10 @@
 
 # The timing model counts a clock port's driving cell into every arc (about 25 ps), and the level
 # that takes the block brings its own clock driver, so the constraints' set_driving_cell skips the
-# clock ports while the file is read.
-proc read_view_constraints {sdc} {
+# clock ports while the file is read. Port budgets count from the mean clock arrival at the registers
+# (budgets mean), or from the clock port edge (budgets port) where no register can be referred to.
+proc read_view_constraints {sdc {budgets mean}} {
+  if {$budgets ni {mean port}} { error "budgets $budgets is neither mean nor port" }
   rename ::set_driving_cell ::set_driving_cell_everywhere
   proc ::set_driving_cell {args} {
     set clock_ports {}
@@ -17,7 +19,7 @@ proc read_view_constraints {sdc} {
     ::set_driving_cell_everywhere {*}[lrange $args 0 end-1] $ports
   }
 
-  set ::clock_tree_built 1
+  set ::clock_tree_built [expr {$budgets eq "mean"}]
   set status [catch {read_sdc $sdc} message]
   rename ::set_driving_cell {}
   rename ::set_driving_cell_everywhere ::set_driving_cell

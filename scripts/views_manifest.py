@@ -12,6 +12,7 @@ KINDS = [
     (r"\.lef$", "abstract, routing layers M1 to M7 blocked over the outline", "-"),
     (r"\.pg\.v$", "netlist with taps, fill, decap and supplies", "-"),
     (r"\.v$", "netlist, logic only", "-"),
+    (r"_shift_(SS|TT|FF)\.lib$", "timing model, shift mode, SRAMs typical only", None),
     (r"_(SS|TT|FF)\.lib$", "timing model, func mode, SRAMs typical only", None),
     (r"_(SS|TT|FF)\.spef$", "parasitics, the platform's one RC corner", None),
     (r"\.spef$", "parasitics, the platform's one RC corner", "all"),
@@ -27,7 +28,7 @@ def checksum(path):
     with open(path, "rb") as data:
         for block in iter(lambda: data.read(1 << 20), b""):
             digest.update(block)
-    return digest.hexdigest()[:16]
+    return digest.hexdigest()
 
 
 def main():
@@ -35,9 +36,9 @@ def main():
         sys.exit("usage: views_manifest.py REVISION FOLDER")
     revision, folder = sys.argv[1], Path(sys.argv[2])
     print(f"srv6_gateway hand-off views, revision {revision}, from the routed database of the layout flow")
-    print(f"{'file':<28} {'corner':<6} {'bytes':>11}  {'sha256':<16}  view")
+    print(f"{'file':<28} {'corner':<6} {'bytes':>11}  {'sha256':<64}  view")
     for path in sorted(folder.iterdir()):
-        if not path.is_file() or path.name == "MANIFEST.txt":
+        if not path.is_file() or path.name.startswith("MANIFEST") or path.suffix in (".raw", ".new"):
             continue
         for pattern, view, corner in KINDS:
             match = re.search(pattern, path.name)

@@ -1,4 +1,7 @@
-/* Timing model of the pins in tests/cases/pins/reference.txt at SS. The SRAMs have typical views only. */
+/* Timing model at SS (SS cells at 0.63 V and 100 C), func mode, of the pins in
+   tests/cases/pins/reference.txt, with no arcs. The integrating level applies the derates with
+   set_timing_derate -cell_delay. The clock ports had no driving cell. Clock insertion at SS and the
+   port budgets are not given here. The SRAMs have typical views only. */
 library (srv6_gateway_ss) {
   delay_model : table_lookup;
   time_unit : "1ps";
