@@ -64,3 +64,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Undone design review fixes
+# Row 1, pacing register frozen with the lane
+[[fault]]
+patch = "tests/cases/faults/review_01_pacing.patch"
+fails = "bench:run/test=stalls"
+
+# Row 2, reset through a frozen lane
+[[fault]]
+patch = "tests/cases/faults/review_02_reset_freeze.patch"
+fails = "bench:run/test=core_reset"
+
+# Row 3, duplicate selectors and options past the window
+[[fault]]
+patch = "tests/cases/faults/review_03_selectors_window.patch"
+fails = "bench:run/test=walker"
+
+# Row 5, write interlock for a frozen header
+[[fault]]
+patch = "tests/cases/faults/review_05_write_interlock.patch"
+fails = "bench:run/test=interlock"
+
+# Row 6, capture register of access reads
+[[fault]]
+patch = "tests/cases/faults/review_06_access_capture.patch"
+fails = "bench:run/test=capture"
+
+# Row 12, interlock marks only the headers between their reads
+[[fault]]
+patch = "tests/cases/faults/review_12_interlock_marking.patch"
+fails = "bench:run/test=interlock"
+
+# Row 14, APB reset cancels a waiting access
+[[fault]]
+patch = "tests/cases/faults/review_14_apb_reset_cancel.patch"
+fails = "bench:run/test=apb_reset"
+
+# Row 15, commit time-out with PSLVERR
+[[fault]]
+patch = "tests/cases/faults/review_15_commit_timeout.patch"
+fails = "bench:run/test=interlock"
