@@ -96,6 +96,11 @@ fails = "bench:run/test=capture"
 patch = "tests/cases/faults/review_12_interlock_marking.patch"
 fails = "bench:run/test=interlock"
 
+# Row 13, freeze on an empty output
+[[fault]]
+patch = "tests/cases/faults/review_13_empty_output_freeze.patch"
+fails = "bench:run/test=stalls"
+
 # Row 14, APB reset cancels a waiting access
 [[fault]]
 patch = "tests/cases/faults/review_14_apb_reset_cancel.patch"

@@ -973,7 +973,8 @@ module srv6_gateway_tb;
   endtask
 
   // Back-pressure: one cycle of hdr_out_tready low at each phase after an accept, alternating
-  // patterns, and a receiver that raises tready only after it sees tvalid.
+  // patterns, and a receiver that raises tready only after it sees tvalid, both under traffic and
+  // on a drained lane.
   task automatic run_stalls();
     int accepts;
     start();
@@ -1010,6 +1011,32 @@ module srv6_gateway_tb;
     cycles(300);
     ready_random_all(50);
     cycles(300);
+
+    // Late receiver on a drained lane, every lane in turn while the others carry traffic. The
+    // output is empty when hdr_out_tready falls, so the lane must keep advancing: the first
+    // header shows tvalid after exactly the latency and every header accepted comes out.
+    for (int l = 0; l < LANES; l++) begin
+      longint accepted;
+      ready_set(l, READY_HIGH);
+      drain(1 << l);
+      ready_set(l, READY_LATE);
+      feed_start(l, 0, 1'b1);
+      accepts = accept_count[l];
+      while (accept_count[l] == accepts)
+        cycles(1);
+      accepted = last_accept_cycle[l];
+      while (hdr_out_tvalid[l] !== 1'b1 && cycle < accepted + 4 * LATENCY)
+        cycles(1);
+      if (hdr_out_tvalid[l] !== 1'b1)
+        fail($sformatf("lane %0d: no beat %0d cycles after an accept, behind a late receiver", l,
+                       cycle - accepted));
+      else if (cycle - accepted != LATENCY)
+        fail($sformatf("lane %0d: first beat %0d cycles after its accept, behind a late receiver", l,
+                       cycle - accepted));
+      drain(1 << l);
+      ready_set(l, READY_HIGH);
+      feed_start(l, 0, 1'b1);
+    end
     finish_run();
   endtask
 
