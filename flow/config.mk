@@ -49,7 +49,7 @@ export POST_PDN_TCL = $(FLOW_DIR)post_pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)port_buffers.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)port_buffers.tcl
 
