@@ -20,9 +20,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 RTL_FILES = $(addprefix $(SOURCE_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
-FLOORPLAN_INPUTS = flow/config.mk flow/columns.tcl flow/macros.tcl flow/tracks.tcl flow/pins.tcl flow/spares.tcl flow/post_pdn.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/columns.tcl flow/macros.tcl flow/tracks.tcl flow/pins.tcl flow/spares.tcl flow/blockages.tcl flow/post_pdn.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/port_buffers.tcl
+PLACE_INPUTS = flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
 CTS_INPUTS = tools/flow.mk flow/config.mk flow/clock_tree.tcl flow/columns.tcl flow/modes.tcl flow/post_cts.tcl scripts/clock_report.tcl $(SDC_FILES)
 ROUTE_INPUTS = flow/config.mk flow/modes.tcl flow/global_route.tcl $(SDC_FILES)
 FINAL_INPUTS = flow/config.mk
