@@ -110,3 +110,20 @@ fails = "bench:run/test=apb_reset"
 [[fault]]
 patch = "tests/cases/faults/review_15_commit_timeout.patch"
 fails = "bench:run/test=interlock"
+
+# Committed hand-off views, held to the ones just built
+[[rebuilt]]
+committed = "views/$variant/srv6_gateway.lef"
+built = "build/views/$variant/srv6_gateway.lef"
+
+[[rebuilt]]
+committed = "views/$variant/srv6_gateway.func.sdc"
+built = "build/views/$variant/srv6_gateway.func.sdc"
+
+[[rebuilt]]
+committed = "views/$variant/srv6_gateway.shift.sdc"
+built = "build/views/$variant/srv6_gateway.shift.sdc"
+
+[[rebuilt]]
+committed = "views/$variant/srv6_gateway.pins.txt"
+built = "build/views/$variant/srv6_gateway.pins.txt"
