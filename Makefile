@@ -4,7 +4,7 @@ REVISIONS = base final
 SIGNOFF_CONFIG = signoff/srv6_gateway.toml
 PYTHON ?= python3
 
-.PHONY: all test model-test script-test xcheck function-signoff layout layout-checks netlist-checks netlist-faults revision-pair handoff pictures signoff
+.PHONY: all test model-test script-test xcheck function-signoff layout layout-checks netlist-checks netlist-faults revision-pair handoff pictures signoff signoff-record drc
 
 all: handoff
 
@@ -18,6 +18,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include tools/scan_shift.mk
 include tools/views.mk
+include tools/congestion.mk
 
 # Reference model and generated cases
 model-test:
@@ -44,6 +45,31 @@ script-test:
 	  --netlist tests/cases/views/srv6_gateway.v --liberty tests/cases/views/srv6_gateway_SS.lib
 	! $(PYTHON) scripts/check_views.py --pins tests/cases/pins/reference.txt --lef tests/cases/views/srv6_gateway_moved.lef \
 	  --netlist tests/cases/views/srv6_gateway.v --liberty tests/cases/views/srv6_gateway_SS.lib
+	! $(PYTHON) scripts/check_views.py --pins tests/cases/pins/reference.txt --lef tests/cases/views/srv6_gateway.lef \
+	  --netlist tests/cases/views/srv6_gateway.v --liberty tests/cases/views/srv6_gateway_shift_SS.lib
+	! $(PYTHON) scripts/check_views.py --pins tests/cases/pins/reference.txt --lef tests/cases/views/srv6_gateway.lef \
+	  --netlist tests/cases/views/srv6_gateway.v --liberty tests/cases/views/srv6_gateway_SS.lib --written
+	$(PYTHON) scripts/compare_view_timing.py tests/cases/views/timing/flat_func_SS.txt tests/cases/views/timing/view_SS_at_SS.txt
+	! $(PYTHON) scripts/compare_view_timing.py tests/cases/views/timing/flat_func_SS.txt tests/cases/views/timing/view_FF_at_SS.txt
+	! $(PYTHON) scripts/compare_view_timing.py tests/cases/views/timing/flat_func_SS.txt tests/cases/views/timing/view_cut_line.txt
+	grep -v '^#' tests/cases/spare_cells_moved.txt > build/spare_cells_moved.txt
+	! grep -v '^#' flow/spare_cells.txt | cmp - build/spare_cells_moved.txt
+	! PORT_DEF=tests/cases/clock_skewed.def PORT_SDC=tests/cases/clock_skewed.sdc openroad -exit -no_init scripts/port_paths.tcl \
+	  > build/port_paths_bad.log 2>&1
+	$(PYTHON) scripts/congestion_regions.py overflow --def tests/cases/congestion/placed.def $(addprefix --lef ,$(CONGESTION_LEFS)) \
+	  --out build/congestion_case --title case routed=tests/cases/congestion/routed.rpt
+	$(PYTHON) scripts/congestion_regions.py estimate --def tests/cases/congestion/placed.def $(addprefix --lef ,$(CONGESTION_LEFS)) \
+	  --guides tests/cases/congestion/placed.guide --layers M2-M7 --adjustment 0.25 --out build/congestion_case --title case
+	! $(PYTHON) scripts/congestion_regions.py overflow --def tests/cases/congestion/sram_missing.def $(addprefix --lef ,$(CONGESTION_LEFS)) \
+	  --out build/congestion_case --title case routed=tests/cases/congestion/routed.rpt
+	! $(PYTHON) scripts/congestion_regions.py overflow --def tests/cases/congestion/placed.def $(addprefix --lef ,$(CONGESTION_LEFS)) \
+	  --out build/congestion_case --title case routed=tests/cases/congestion/unparsed.rpt
+	! $(PYTHON) scripts/congestion_regions.py overflow --def tests/cases/congestion/placed.def $(addprefix --lef ,$(CONGESTION_LEFS)) \
+	  --out build/congestion_case --title case routed=tests/cases/congestion/unknown_layer.rpt
+	! $(PYTHON) scripts/congestion_regions.py estimate --def tests/cases/congestion/placed.def $(addprefix --lef ,$(CONGESTION_LEFS)) \
+	  --guides tests/cases/congestion/unknown_layer.guide --layers M2-M7 --adjustment 0.25 --out build/congestion_case --title case
+	! $(PYTHON) scripts/congestion_regions.py overflow --def tests/cases/congestion/placed.def $(addprefix --lef ,$(CONGESTION_LEFS)) \
+	  --out build/congestion_case --title case routed=tests/cases/congestion/no_such.rpt
 
 # Netlist checks of the flow's last database: equivalence with the RTL and a shift through every chain
 netlist-checks:
@@ -91,6 +117,10 @@ layout-checks:
 	CLOCK_CORNER=FF CLOCK_DEF=build/flow/$(REV)/srv6_gateway-final.def CLOCK_SPEF=build/flow/$(REV)/srv6_gateway-final.spef \
 	  openroad -exit -no_init scripts/clock_report.tcl
 	$(MAKE) --no-print-directory sram-hold REV=$(REV)
+	PORT_DEF=build/flow/$(REV)/srv6_gateway-final.def PORT_SPEF=build/flow/$(REV)/srv6_gateway-final.spef \
+	  openroad -exit -no_init scripts/port_paths.tcl > build/flow/$(REV)/port_paths.log 2>&1 \
+	  || (tail -20 build/flow/$(REV)/port_paths.log; false)
+	grep -E '^(PASS|FAIL|NOTE|PORT)' build/flow/$(REV)/port_paths.log
 
 # One revision's layout to GDS, then its checks
 revision-%: | build
@@ -108,12 +138,58 @@ pictures:
 	    build/flow/$$rev/reports/asap7/srv6_gateway/$$rev/congestion_post_recover_power.rpt runs/$$rev-congestion.png || exit 1; \
 	done
 
-# Checks that compare the two revisions, and the base revision's pins with those fixed at RTL freeze
+# Whole-die DRC of each revision's routing layers (V1 to V9 and M2 to M9) with the rules of the
+# platform's KLayout deck, judged against the rules that the platform's stock example block (the
+# flow's gcd, built by the stock flow) breaks under the same deck. A copy of the deck made at run time
+# leaves out the front-end, V0 and M1 rules, which only the kit's cells draw and which sign-off's drc
+# reads in its windows: on this die, their gate and well rules had not ended after 40 minutes, flat
+# or hierarchical. The copy runs flat in tiles of 40 um with 1.5 um borders (the widest rule reaches
+# 1.2 um) on four threads; every rule that it keeps stays as written.
+DRC_DIR = build/drc
+DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
+drc: $(DRC_DIR)/stock.lyrdb $(foreach rev,$(REVISIONS),$(DRC_DIR)/$(rev).lyrdb)
+	status=0; \
+	for rev in $(REVISIONS); do \
+	  $(PYTHON) scripts/drc_markers.py --stock $(DRC_DIR)/stock.lyrdb $(DRC_DIR)/$$rev.lyrdb \
+	    > $(DRC_DIR)/$$rev.txt || status=1; \
+	  cat $(DRC_DIR)/$$rev.txt; \
+	done; \
+	exit $$status
+
+$(DRC_DIR)/routing.lydrc: $(DRC_DECK)
+	mkdir -p $(DRC_DIR)
+	sed -e '/^#  construction layers :/,/^###   M2/{/^###   M2/!d}' -e 's/^tiles(1000.um)/tiles(40.um)/' \
+	  -e 's/^tile_borders(1.um)/tile_borders(1.5.um)/' -e 's/^deep[[:space:]]*$$/# flat, in tiles/' -e 's/^threads(8)/threads(4)/' $< > $@
+	for line in '^tiles(40.um)' '^tile_borders(1.5.um)' '^# flat, in tiles' '^threads(4)' '^###   M2' '^###   V1'; do \
+	  grep -q "$$line" $@ || { echo "$@: no line $$line"; rm $@; exit 1; }; \
+	done
+	! grep -q '^###   GATE\|^###   V0\|^###   M1' $@
+
+$(DRC_DIR)/%.lyrdb: build/flow/%/final.done $(DRC_DIR)/routing.lydrc
+	klayout -b -rd in_gds=$(CURDIR)/build/flow/$*/srv6_gateway-final.gds -rd report_file=$(CURDIR)/$@.new \
+	  -r $(DRC_DIR)/routing.lydrc > $(DRC_DIR)/$*.log 2>&1 || (tail -20 $(DRC_DIR)/$*.log; false)
+	mv $@.new $@
+
+$(DRC_DIR)/stock.lyrdb: $(DRC_DIR)/routing.lydrc
+	mkdir -p $(DRC_DIR)/stock
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	  WORK_HOME=$(CURDIR)/$(DRC_DIR)/stock NUM_CORES=4 finish > $(DRC_DIR)/stock/flow.log 2>&1 || (tail -20 $(DRC_DIR)/stock/flow.log; false)
+	klayout -b -rd in_gds=$(CURDIR)/$(DRC_DIR)/stock/results/asap7/gcd/base/6_final.gds -rd report_file=$(CURDIR)/$@.new \
+	  -r $(DRC_DIR)/routing.lydrc > $(DRC_DIR)/stock.log 2>&1 || (tail -20 $(DRC_DIR)/stock.log; false)
+	mv $@.new $@
+
+# Checks that compare the two revisions: power feed points, pins (also against those fixed at RTL freeze)
+# and spare cells (against the committed list)
 revision-pair:
 	$(PYTHON) scripts/power_sources.py build/power_sources.toml $(foreach rev,$(REVISIONS),build/flow/$(rev)/srv6_gateway-final.def)
 	cmp build/power_sources.toml signoff/srv6_gateway.power.toml
 	$(MAKE) --no-print-directory pins-compare
 	$(PYTHON) scripts/check_pins.py flow/frozen_pins.txt build/views/base/srv6_gateway.pins.txt
+	for rev in $(REVISIONS); do \
+	  grep -v '^#' build/flow/$$rev/results/asap7/srv6_gateway/$$rev/spare_cells.txt > build/spare_cells_$$rev.txt || exit 1; \
+	  grep -v '^#' flow/spare_cells.txt | cmp - build/spare_cells_$$rev.txt || exit 1; \
+	done
+	echo "PASS spare cells at the places listed in flow/spare_cells.txt in both revisions"
 
 # What CI runs: the function checks and both revisions' layouts side by side, each job's output in one piece
 test: | build
@@ -128,13 +204,21 @@ build:
 	mkdir -p build
 
 # Every check of the sign-off command on both revisions, one at a time, then the project's own checks
-# (outside CI). Every step runs, and the target fails if any of them failed.
-signoff: layout
+# (outside CI). The run is a release run: its figures are held to runs/signoff.csv and nothing may be
+# open. Every step runs, and the target fails if any of them failed.
+SIGNOFF_RUN = --release
+signoff: handoff
 	status=0; \
+	$(MAKE) --no-print-directory drc || status=1; \
 	for rev in $(REVISIONS); do \
-	  signoff run $(SIGNOFF_CONFIG) -D variant=$$rev -j 8 --record --out build/signoff/full-$$rev || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$$rev -j 8 $(SIGNOFF_RUN) --out build/signoff/full-$$rev || status=1; \
 	  $(MAKE) --no-print-directory layout-checks REV=$$rev || status=1; \
 	  $(MAKE) --no-print-directory netlist-checks REV=$$rev || status=1; \
 	done; \
 	$(MAKE) --no-print-directory revision-pair || status=1; \
 	exit $$status
+
+# The same runs, writing runs/signoff.csv anew instead of comparing with it. Only after a change that
+# moves the figures, and the file is committed with a message that says so.
+signoff-record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RUN=--record
