@@ -52,6 +52,8 @@ script-test:
 	$(PYTHON) scripts/compare_view_timing.py tests/cases/views/timing/flat_func_SS.txt tests/cases/views/timing/view_SS_at_SS.txt
 	! $(PYTHON) scripts/compare_view_timing.py tests/cases/views/timing/flat_func_SS.txt tests/cases/views/timing/view_FF_at_SS.txt
 	! $(PYTHON) scripts/compare_view_timing.py tests/cases/views/timing/flat_func_SS.txt tests/cases/views/timing/view_cut_line.txt
+	$(PYTHON) scripts/drc_markers.py --stock tests/cases/drc/stock.lyrdb tests/cases/drc/stock_rule_only.lyrdb
+	! $(PYTHON) scripts/drc_markers.py --stock tests/cases/drc/stock.lyrdb tests/cases/drc/own_marker.lyrdb
 	grep -v '^#' tests/cases/spare_cells_moved.txt > build/spare_cells_moved.txt
 	! grep -v '^#' flow/spare_cells.txt | cmp - build/spare_cells_moved.txt
 	! PORT_DEF=tests/cases/clock_skewed.def PORT_SDC=tests/cases/clock_skewed.sdc openroad -exit -no_init scripts/port_paths.tcl \
