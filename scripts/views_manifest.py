@@ -9,6 +9,7 @@ from pathlib import Path
 KINDS = [
     (r"\.gds$", "layout, standard cells merged, SRAMs as empty cells", "-"),
     (r"\.odb$", "routed database, fill included", "-"),
+    (r"\.def$", "routed DEF, fill included", "-"),
     (r"\.lef$", "abstract, routing layers M1 to M7 blocked over the outline", "-"),
     (r"\.pg\.v$", "netlist with taps, fill, decap and supplies", "-"),
     (r"\.v$", "netlist, logic only", "-"),
