@@ -20,7 +20,7 @@ VIEWS_FINISH = $(PYTHON) scripts/finish_view.py
 # starts the flow.
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/srv6_gateway_$(corner).lib) \
 	$(foreach corner,$(VIEWS_SHIFT_CORNERS),$(VIEWS_DIR)/srv6_gateway_shift_$(corner).lib)
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/srv6_gateway, .gds .odb .lef .v .pg.v .func.sdc .shift.sdc .pins.txt \
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/srv6_gateway, .gds .odb .def .lef .v .pg.v .func.sdc .shift.sdc .pins.txt \
 	$(foreach corner,$(VIEWS_CORNERS),_$(corner).spef)) $(VIEWS_LIBERTY)
 
 # Each timing view against flat timing of the routed block, as mode:corner
@@ -98,8 +98,11 @@ $(VIEWS_LOGS):
 $(VIEWS_DIR)/srv6_gateway.gds: $(VIEWS_FINAL).gds | $(VIEWS_LOGS)
 	cp $< $@
 
-# The routed database, for the level that takes the block and for ECOs
+# The routed database, for the level that takes the block and for ECOs, and the same as DEF, since
+# laypnr's database format is newer than the one that OpenROAD reads
 $(VIEWS_DIR)/srv6_gateway.odb: $(VIEWS_FINAL).odb | $(VIEWS_LOGS)
+	cp $< $@
+$(VIEWS_DIR)/srv6_gateway.def: $(VIEWS_FINAL).def | $(VIEWS_LOGS)
 	cp $< $@
 
 $(VIEWS_DIR)/srv6_gateway.pins.txt: $(VIEWS_FINAL).odb scripts/write_pin_table.tcl scripts/finish_view.py | $(VIEWS_LOGS)
