@@ -66,7 +66,10 @@ endif
 # reads the constraints of both modes again once the clock arrivals are known. Sign-off read hold at FF
 # up to 15 ps worse than the flow on the input registers, which get a margin of their own.
 export PRE_CTS_TCL = $(FLOW_DIR)clock_tree.tcl
-export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# The tree builder sized the root of each gate's local tree by its load alone, down to BUFx4f with up
+# to 71 ps of slew, and the sinks behind the slowest roots set the skew (58.4 ps on base in run 8).
+# Every root is a BUFx12f instead (49.0 ps on the same placement).
+export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 export CONSTRAINTS_SDC = $(FLOW_DIR)../constraints/func.sdc
