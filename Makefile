@@ -144,15 +144,15 @@ pictures:
 # platform's KLayout deck, judged against the rules that the platform's stock example block (the
 # flow's gcd, built by the stock flow) breaks under the same deck. A copy of the deck made at run time
 # leaves out the front-end, V0 and M1 rules, which only the kit's cells draw and which sign-off's drc
-# reads in its windows: on this die, their gate and well rules had not ended after 40 minutes, flat
+# reads in its windows: on this die, their gate and well rules had not ended after 30 minutes, flat
 # or hierarchical. The copy runs flat in tiles of 40 um with 1.5 um borders (the widest rule reaches
-# 1.2 um) on four threads; every rule that it keeps stays as written.
+# 1.2 um) on three threads; every rule that it keeps stays as written.
 DRC_DIR = build/drc
 DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
 drc: $(DRC_DIR)/stock.lyrdb $(foreach rev,$(REVISIONS),$(DRC_DIR)/$(rev).lyrdb)
 	status=0; \
 	for rev in $(REVISIONS); do \
-	  $(PYTHON) scripts/drc_markers.py --stock $(DRC_DIR)/stock.lyrdb $(DRC_DIR)/$$rev.lyrdb \
+	  $(PYTHON) scripts/drc_markers.py --stock $(DRC_DIR)/stock.lyrdb --pending signoff/pending --key drc_routing_$$rev $(DRC_DIR)/$$rev.lyrdb \
 	    > $(DRC_DIR)/$$rev.txt || status=1; \
 	  cat $(DRC_DIR)/$$rev.txt; \
 	done; \
@@ -161,8 +161,8 @@ drc: $(DRC_DIR)/stock.lyrdb $(foreach rev,$(REVISIONS),$(DRC_DIR)/$(rev).lyrdb)
 $(DRC_DIR)/routing.lydrc: $(DRC_DECK)
 	mkdir -p $(DRC_DIR)
 	sed -e '/^#  construction layers :/,/^###   M2/{/^###   M2/!d}' -e 's/^tiles(1000.um)/tiles(40.um)/' \
-	  -e 's/^tile_borders(1.um)/tile_borders(1.5.um)/' -e 's/^deep[[:space:]]*$$/# flat, in tiles/' -e 's/^threads(8)/threads(4)/' $< > $@
-	for line in '^tiles(40.um)' '^tile_borders(1.5.um)' '^# flat, in tiles' '^threads(4)' '^###   M2' '^###   V1'; do \
+	  -e 's/^tile_borders(1.um)/tile_borders(1.5.um)/' -e 's/^deep[[:space:]]*$$/# flat, in tiles/' -e 's/^threads(8)/threads(3)/' $< > $@
+	for line in '^tiles(40.um)' '^tile_borders(1.5.um)' '^# flat, in tiles' '^threads(3)' '^###   M2' '^###   V1'; do \
 	  grep -q "$$line" $@ || { echo "$@: no line $$line"; rm $@; exit 1; }; \
 	done
 	! grep -q '^###   GATE\|^###   V0\|^###   M1' $@
@@ -174,7 +174,7 @@ $(DRC_DIR)/%.lyrdb: build/flow/%/final.done $(DRC_DIR)/routing.lydrc
 
 $(DRC_DIR)/stock.lyrdb: $(DRC_DIR)/routing.lydrc
 	mkdir -p $(DRC_DIR)/stock
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	$(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
 	  WORK_HOME=$(CURDIR)/$(DRC_DIR)/stock NUM_CORES=4 finish > $(DRC_DIR)/stock/flow.log 2>&1 || (tail -20 $(DRC_DIR)/stock/flow.log; false)
 	klayout -b -rd in_gds=$(CURDIR)/$(DRC_DIR)/stock/results/asap7/gcd/base/6_final.gds -rd report_file=$(CURDIR)/$@.new \
 	  -r $(DRC_DIR)/routing.lydrc > $(DRC_DIR)/stock.log 2>&1 || (tail -20 $(DRC_DIR)/stock.log; false)
@@ -209,15 +209,18 @@ build:
 # (outside CI). The run is a release run: its figures are held to runs/signoff.csv and nothing may be
 # open. Every step runs, and the target fails if any of them failed.
 SIGNOFF_RUN = --release
+# The whole-die DRC of both revisions runs beside the sign-off runs, three threads each.
 signoff: handoff
 	status=0; \
-	$(MAKE) --no-print-directory drc || status=1; \
+	$(MAKE) --no-print-directory -j 2 drc > build/drc.log 2>&1 & drc=$$!; \
 	for rev in $(REVISIONS); do \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$rev -j 8 $(SIGNOFF_RUN) --out build/signoff/full-$$rev || status=1; \
 	  $(MAKE) --no-print-directory layout-checks REV=$$rev || status=1; \
 	  $(MAKE) --no-print-directory netlist-checks REV=$$rev || status=1; \
 	done; \
 	$(MAKE) --no-print-directory revision-pair || status=1; \
+	wait $$drc || status=1; \
+	grep -E '^(PASS|FAIL)' build/drc.log || { tail -20 build/drc.log; status=1; }; \
 	exit $$status
 
 # The same runs, writing runs/signoff.csv anew instead of comparing with it. Only after a change that
