@@ -191,7 +191,7 @@ revision-pair:
 	  grep -v '^#' build/flow/$$rev/results/asap7/srv6_gateway/$$rev/spare_cells.txt > build/spare_cells_$$rev.txt || exit 1; \
 	  grep -v '^#' flow/spare_cells.txt | cmp - build/spare_cells_$$rev.txt || exit 1; \
 	done
-	echo "PASS spare cells at the places listed in flow/spare_cells.txt in both revisions"
+	@echo "PASS spare cells at the places listed in flow/spare_cells.txt in both revisions"
 
 # What CI runs: the function checks and both revisions' layouts side by side, each job's output in one piece
 test: | build

@@ -7,7 +7,8 @@ router's count of tracks over the derated capacity, and from run 3 on no gcell e
 physical tracks. Area is the standard-cell area in um2, with taps at placement and without them
 after routing. The record column names the record of the run, and whether the figures are the
 flow's or sign-off's. The sign-off figures of each whole run are also in ``runs/signoff.csv``, which
-``signoff run --record`` writes.
+``signoff run --record`` writes; those of run 9 come from commit 48ed00e. Runs 1 to 6 were built at four or eight threads, depending on the
+make target; from run 7 on every layout is built at four threads, whichever target starts it.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +143,83 @@ flow's or sign-off's. The sign-off figures of each whole run are also in ``runs/
      - 0
      - 15,770
      - whole sign-off (sign-off's slack and area)
+   * - 7
+     - base
+     - GDS
+     - +51.8
+     - 0
+     - +6.7
+     - 205
+     - 0
+     - not read
+     - outline, spare cells (flow's slack)
+   * - 7
+     - final
+     - GDS
+     - +33.6
+     - 0
+     - +7.9
+     - 378
+     - 0
+     - not read
+     - outline, spare cells (flow's slack)
+   * - trial
+     - final
+     - routed
+     - +48.8 at global route
+     - 0
+     - +8.1
+     - 524
+     - not read
+     - not read
+     - west strip blockage, rejected (outline, spare cells and congestion)
+   * - trial
+     - final
+     - routed
+     - +36.8 at global route
+     - 0
+     - +8.1
+     - 186
+     - not read
+     - not read
+     - pin-face blockages kept through every stage (outline, spare cells and congestion)
+   * - 8
+     - base
+     - GDS, SIGNOFF PASS
+     - +35.6
+     - 0
+     - +7.0
+     - 172
+     - 0
+     - 15,146
+     - outline, spare cells and congestion; root buffers (sign-off's slack and area)
+   * - 8
+     - final
+     - GDS
+     - +32.6
+     - 0
+     - +7.0
+     - 196
+     - 0
+     - not read
+     - outline, spare cells and congestion (flow's slack; sign-off stopped for run 9)
+   * - 9
+     - base
+     - GDS, SIGNOFF PASS
+     - +54.2
+     - 0
+     - +6.8
+     - 160
+     - 0
+     - 15,138
+     - root buffers and the whole sign-off (sign-off's slack and area)
+   * - 9
+     - final
+     - GDS, SIGNOFF PASS
+     - +49.7
+     - 0
+     - +2.5
+     - 198
+     - 0
+     - 16,024
+     - root buffers and the whole sign-off (sign-off's slack and area)
