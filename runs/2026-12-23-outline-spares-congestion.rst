@@ -66,7 +66,7 @@ Congestion by region
 
 ``make congestion`` gives, for each floorplan region, demand against capacity by layer group from
 the global router's own estimate on the placed database, and bins the flow's global-route overflow
-by the same regions (``runs/congestion/``). In run 7 the final revision overflowed 331 gcell edges
+by the same regions (``runs/congestion/`` holds the tables of run 9, whose placement is run 8's). In run 7 the final revision overflowed 331 gcell edges
 after global routing. Two regions held most of it:
 
 - lane 0, channel 1 and the SRAM column west of it: 142 edges, horizontal, from the lane 0
