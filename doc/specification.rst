@@ -25,6 +25,42 @@ most one header every two cycles, so four lanes carry 2 x 1.35 G = 2.7 G headers
 Geneve-over-IPv6 frame on a 3.2 Tb/s pipeline arrives at about 2.6 G frames/s, so the block keeps
 up with line rate with a small margin.
 
+The requirements estimate about 72,000 placed cells, and the plan counted about 60,000 logic
+cells. At ``LANES = 4`` the block is larger. Synthesis gives about 73,000 cells and placement
+about 83,000 before the clock tree, taps and spare cells aside, and these are the sizes that the
+floorplan is built for. Most of the difference is registers (24,274 in the base revision),
+because every stage of the assembler and the output stage holds 512-bit beats and synthesis keeps
+every register by name for the equivalence proofs. Placement then adds about 10,500 cells, mostly
+buffers, 3,939 of them on the ports. Three lanes would come near 65,000 placed cells but carry
+only 1.5 headers a cycle (2.02 G headers/s), so ``LANES`` stays at 4.
+
+.. list-table:: Size at ``LANES = 4`` (run 9)
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - base
+     - final
+   * - synthesized standard cells, with the 36 SRAMs besides
+     - 60,000 logic cells
+     - 73,080
+     - 77,868
+   * - registers
+     -
+     - 24,274
+     - 24,894
+   * - placed cells before the clock tree, taps and spare cells aside
+     - 72,000
+     - 83,561
+     - 88,633
+   * - routed standard cells, taps, fill and decap aside
+     -
+     - 94,486 with 1,326 spare cells
+     - 100,380 with 1,326 spare cells
+
+Run 9 is the signed-off layout of both revisions. Runs 6 to 9 share one synthesized netlist for
+each revision.
+
 Every accepted header gives exactly one two-beat output, in order. A header whose VNI misses, or
 whose options are malformed, is flagged in the output metadata and never dropped, so the
 deparser's delay line stays aligned.
@@ -456,7 +492,8 @@ the new one, never a mix. A header offered in the first cycle after ``core_rst_n
 Test
 ====
 
-Every flop is a scan flop. There are eight chains a lane on ``core_clk`` (chains ``8L`` to
+Every flop of the design is a scan flop; only the spare cells' flops, whose clock is tied low,
+stay out of the chains. There are eight chains a lane on ``core_clk`` (chains ``8L`` to
 ``8L + 7`` of ``scan_in`` and ``scan_out``) and one chain on ``apb_clk`` (the last). Chains are
 stitched by placement, with heads and tails on the west edge. No chain mixes clocks or ends on a
 synchronizer's first stage. The ASAP7 scan flop has only an inverted output, so a chain may
@@ -510,34 +547,128 @@ Floorplan
 =========
 
 We size the core from the standard-cell utilization, defined as the standard-cell area (logic,
-scan flops, buffers and taps, no fill or decap) over the core area less the macros' footprints,
-read on the placed base design before the clock tree. Counting the macros would leave the
-channels a quarter full, and 8% more logic would then move the figure by only one point.
+scan flops, buffers, taps and spare cells, no fill or decap) over the core area less the macros'
+footprints, read on the placed base design before the clock tree. Counting the macros would leave
+the channels a quarter full, and 8% more logic would then move the figure by only one point.
 
 The 36 macros cover 32 x 702.2 um2 (256x64, 16.72 x 42 um) plus 4 x 1,404.5 um2 (256x128, 16.72
-x 84 um), 28,090 um2 in all. With about 9,800 um2 of placed cells at 57%, the free area is
-17,200 um2 and the core about 45,300 um2. At twice as wide as tall that is about 300 x 150 um,
-and the macros then cover 62% of the core. The final revision, with 8% more logic in the same
-outline, lands near 57% x 1.08 = 62%. The outline is fixed once the base RTL is frozen.
+x 84 um), 28,090 um2 in all. The plan took about 9,800 um2 of placed cells at 57%, which leaves
+17,200 um2 free and a core of about 45,300 um2. At twice as wide as tall that is about 300 x 150
+um, with the macros covering 62% of the core. The final revision, with 8% more logic in the same
+outline, would then land near 57% x 1.08 = 62%.
 
-The macros stand in columns three high (126 um). There are 14 columns: six back-to-back pairs,
+The first placed base netlist held 14,381 um2 of standard cells and taps instead, because the
+design has far more placed cells than the 72,000 estimated (see *Size and throughput*). For 57% the
+core then needs 14,381 / 0.57 + 28,090 = 53,320 um2. We chose 326.16 x 163.08 um, since rows (0.27
+um) and sites (0.054 um) divide both sides, and the extra width went into the channels (12.07 um)
+and the extra height into the north band (26.04 um). The core was fixed at base RTL freeze and has
+not changed since. Up to run 6 the die had 2.16 um margins all round (330.48 x 167.40 um). From run
+7 the north and south margins are 1.08 um, so that the die is exactly twice as wide as tall, and
+the horizontal routing tracks move down with the core. The SRAM pins, the straps and the rows
+therefore keep their places on the tracks.
+
+.. list-table:: Floorplan as estimated and as built (run 9, both revisions)
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - built
+   * - die
+     - twice as wide as tall
+     - 330.48 x 165.24 um, 54,608.5 um2 (run 6: 330.48 x 167.40 um, 55,322.4 um2)
+   * - core
+     - about 300 x 150 um, 45,300 um2
+     - 326.16 x 163.08 um at (2.16, 1.08), 53,190.2 um2
+   * - margins
+     -
+     - 2.16 um east and west, 1.08 um north and south (run 6: 2.16 um all round)
+   * - south band
+     - about 8 um
+     - 8.64 um
+   * - north band
+     - about 16 um
+     - 26.04 um
+   * - west strip
+     - about 6 um
+     - 6.48 um
+   * - east strip
+     -
+     - 0.99 um (1.08 um before the columns snap to the site grid)
+   * - channels
+     - seven of about 8 um
+     - seven of 12.07 um before the columns snap to the site grid, 12.08 to 12.12 um after
+   * - SRAM slots
+     - 14 columns three high (126 um)
+     - 14 columns of three 42 um slots at a 43.2 um pitch, from 9.72 to 138.12 um above the die's
+       south edge. The 36 SRAMs take 40 slots, and the top slots of columns 3 and 10 stay empty.
+   * - placed standard-cell area
+     - 9,800 um2
+     - 14,420 um2 (base), 15,229 um2 (final)
+   * - utilization, cells over core less SRAMs
+     - 57% (base), near 62% (final)
+     - 57.5% (base), 60.7% (final)
+   * - utilization with the SRAMs
+     -
+     - 79.9% (base), 81.4% (final)
+   * - cells placed before the clock tree
+     - 72,000
+     - 83,561 (base), 88,633 (final), with 8,964 taps and 1,326 spare cells besides
+   * - spare cells
+     - none
+     - 102 groups, 1,326 cells, 159.1 um2 (1.10% of the base revision's cell area, 0.63 points of
+       utilization)
+   * - pin-face blockages
+     - none
+     - 14 partial placement blockages, 2.16 um wide and at most 40% full, from 8.64 to 139.20 um
+       above the die's south edge, for global placement only
+
+The final revision lands at 60.7%, not near 62%, because its third TLV adds 6.5% to the
+synthesized cells rather than 8%. The spare cells take 0.63 points of each figure.
+
+The macros stand in 14 columns of three slots. The slot pitch of 43.2 um is a whole number of
+2.16 um grid steps, so every macro lands on the row and M4 grid. There are six back-to-back pairs,
 with a single column at each end facing inward, so that every pin face looks into one of seven
-channels of about 8 um. Macros stay in R0 or MY, so their M4 pins stay on a vertical edge, and
-M5 to M7 route over them. Each lane takes the columns nearest its pins, lane 0 westmost: VNI
-ways in the bottom slots next to the hashes, the class map in the middle and the SID banks in
-the top slots next to the assembler.
+channels. Macros stay in R0 or MY, so their M4 pins stay on a vertical edge, and M5 to M7 route
+over them. Each lane takes the columns nearest its pins, lane 0 westmost: VNI ways in the bottom
+slots next to the hashes, the class map over the upper two slots of the lane's middle column, and
+the SID banks in the upper slots on either side of it, next to the assembler.
 
-The macro block sits toward the south. A south band of about 8 um holds the input registers and
-the hashes, and a north band of about 16 um holds the assembler and the output registers along
-the north edge. The walker, the resolver's compares, the SRAM capture registers and the hold
-buffers fill the channels, which get taps at both ends of every row. A strip of about 6 um along
-the west edge holds the APB bridge, the synchronizers and the scan port buffers.
+The macro block sits toward the south. The south band holds the input registers and the hashes,
+and the north band holds the assembler and the output registers along the north edge. The
+walker, the resolver's compares, the SRAM capture registers and the hold buffers fill the
+channels, which get taps at both ends of every row. The west strip holds the APB bridge, the
+synchronizers and the scan port buffers.
 
-Pins lie on M5 and M7 on the north and south edges, since 2,316 north pins over 300 um is about
-one pin for every 2.8 M5 tracks, and on M4 and M6 on the west edge. ``core_clk`` enters at the
-east end of the south edge. Header pins lie under their lane on the south edge and over it on
-the north, so data flows south to north across the macro block on M5 to M7. Signals route on M1
-to M7, and M8 and M9 are left to the chip's power mesh.
+A partial placement blockage 2.16 um wide runs past the halo along every SRAM pin face, over the
+whole height of the macro block, and holds the cells there to 40% of the rows. Full rows at the
+faces took the tracks that the SRAM pins' wires need to leave the face, and the final revision's
+channels overflowed there. The blockages are soft and only the global placer reads them. They are
+taken out after global placement, because a DEF cannot carry a blockage that is both soft and
+partial.
+
+Global routing in run 9 ends 160 tracks over the derated capacity on 158 gcell edges (base) and
+198 tracks on 183 edges (final), and no edge is short of physical tracks. After the repair steps
+that follow it, the router's last congestion report has 117 overflowed edges (base) and 152
+(final). Read by region, most of them lie in lane 2, in channel 5 for the base revision (42 edges)
+and in the north band for the final one (50 edges), where the assembler meets the output
+registers. The run records give the tables by region (*Global-route overflow of the base revision
+by region*, and the same for the final revision).
+
+Spare cells for metal-only changes stand in 102 groups, at places worked out from the columns
+alone, so both revisions have them at the same places. Each lane has 4 groups in the south band
+and 12 in the north band, and 4 more groups stand up each of the seven channels and 10 up the
+west strip. A group is a tie-low cell and two each of INVx2, NAND2x1, NOR2x1, AO22x1, BUFx4 and
+DFFHQNx1, with every input held low by the tie cell. The flops are outside the scan chains and
+their clock inputs are tied low, so the tree builder never sees them. The groups are fixed and
+marked dont_touch before placement.
+
+Pins lie on M5 and M7 on the north and south edges and on M4 and M6 on the west edge. The plan
+split the north pins over two layers because 2,316 pins over 300 um is about one pin for every
+2.8 M5 tracks. Built, they spread over 318.5 um, 1,160 on M5 and 1,156 on M7. ``core_clk``
+enters at the east end of the south edge. Header pins lie under their lane on the south edge and
+over it on the north, so data flows south to north across the macro block on M5 to M7. Signals
+route on M1 to M7, and M8 and M9 are left to the chip's power mesh. The pin positions are fixed
+for both revisions, and the hand-off notes (*Zosma-GW hand-off notes*) list them by edge.
 
 Clock tree
 ==========
@@ -545,10 +676,11 @@ Clock tree
 ``core_clk`` enters at the southeast corner, and nearly every sink lies 250 to 450 um away,
 against an insertion limit of 380 ps and a skew limit of 60 ps at SS. With LVT buffers alone the
 tree builder gave 420 ps from the corner pin, so the tree is built of SLVT buffers. Two trunk
-stages on M6 and M7 run from the pin to the core centre, and an H-tree with buffers at the centre
-and at four branch points spreads the clock to 16 taps, four a lane. The trunk has a
-double-spacing rule. A double-width rule was tried, but the router tapered every trunk segment
-back to the minimum width, which cost 59 ps on one segment.
+stages run from the pin west along the south band on M6 and then north up the centre channel on
+M7 to the core centre, and an H-tree with buffers at the centre and at four branch points spreads
+the clock to 16 taps, four a lane. The trunk has a double-spacing rule. A double-width rule was
+tried, but the router tapered every trunk segment back to the minimum width, which cost 59 ps on
+one segment.
 
 The tree builder does not balance gated branches against free-running ones, and a net that it
 builds alone is not balanced against the others. Every clock gate is therefore copied into each
@@ -558,33 +690,106 @@ delay. These hand-built cells are kept as they are, and the tree builder then bu
 trees from the port, balancing the gate copies against the free-running stages with a skew
 target of 30 ps.
 
-Insertion and skew are measured from the pin at SS after extraction, split into gated sinks,
+Every local tree has an SLVT BUFx12f at its root. Left to itself, the tree builder sizes each
+root by its load alone, down to BUFx4f with up to 71 ps of slew, and the sinks behind the slowest
+roots then set the skew of the whole clock.
+
+As built in run 9, the trunk stages and the five H-tree buffers are BUFx24 and the taps BUFx16f,
+all SLVT. The 80 clock gates on ``core_clk`` have 86 copies in the base revision and 91 in the
+final one, and 2,474 free-running sinks (36 of them SRAM clock pins) hang on the matching buffers.
+
+Insertion and skew are measured from the pin after extraction, split into gated sinks,
 free-running sinks, SRAM pins and port registers. ``apb_clk`` gets a small tree of its own in the
 west strip.
+
+.. list-table:: ``core_clk`` from the corner pin, run 9, extracted
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - base SS
+     - base FF
+     - final SS
+     - final FF
+   * - insertion delay, latest sink
+     - 380 ps
+     - 349.3
+     - 250.2
+     - 355.9
+     - 252.0
+   * - skew
+     - 60 ps
+     - 49.0
+     - 41.2
+     - 49.7
+     - 38.7
+   * - port register farthest from the mean arrival of all registers
+     - 37 ps
+     - 18.4
+     - 16.2
+     - 18.4
+     - 13.5
+
+At SS the base revision's gated sinks arrive from 302.3 to 346.5 ps, its free-running sinks from
+300.3 to 344.9 ps and its SRAM clock pins from 313.2 to 349.3 ps, so its latest sink is an SRAM
+clock pin (lane 2, VNI way 1). In the final revision the latest sink is a register of the lane 1
+assembler at 355.9 ps. Sign-off measured a mean arrival at SS of 308.8 ps (base) and 315.7 ps
+(final), with 45.6 and 49.9 ps of skew, and port registers within 20.6 and 20.7 ps of the mean.
 
 Power grid
 ==========
 
-M1 and M2 rails follow the rows. M5 (vertical) and M6 (horizontal) straps cover the core and the
-macros, which connect from their M4 rails to M5. M7 straps carry the block's supply pins, under
-the chip's M8 and M9 mesh.
+M1 and M2 rails (0.018 um) follow the rows. M5 straps (0.12 um, vertical) and M6 straps (0.288
+um, horizontal), both at a 5.4 um pitch, cover the core and the macros, which connect from their
+M4 rails to M5. M7 straps (0.544 um wide, a VDD and VSS pair every 10.8 um) carry the block's
+supply pins, under the chip's M8 and M9 mesh. The block has 30 VDD and 31 VSS straps on M7, each
+running the height of the core.
 
-Static IR drop is limited to 3% of 0.63 V, 18.9 mV on each rail, at SS. The SRAMs are taken at
-1.8 mW (256x64) and 3.0 mW (256x128), 69.6 mW in all, which is 110.5 mA at 0.63 V. The logic adds
-about as much again, near 2 W/mm2 over the core. The drop is analysed with feed points where the
-block's M7 straps cross the chip's M8 straps, not along whole straps. The block is one level, so
-it takes the whole 3%. The chip mesh above it has a budget of its own in the chip's plan.
+Static IR drop is limited to 3% of 0.63 V, 18.9 mV on each rail, at SS. The plan took the SRAMs
+at 1.8 mW (256x64) and 3.0 mW (256x128), 69.6 mW in all, which is 110.5 mA at 0.63 V, and the
+logic at about as much again, near 2 W/mm2 over the core. The drop is analysed with feed points
+where the block's M7 straps cross the chip's M8 straps, not along whole straps. The block is one
+level, so it takes the whole 3%. The chip mesh above it has a budget of its own in the chip's
+plan.
 
 We take the chip's M8 mesh to have one VDD and one VSS strap every 20 um, running east to west,
 with VDD straps 5 um and VSS straps 15 um above the die's south edge plus multiples of the pitch.
-The block's M7 straps (0.544 um wide, a VDD and VSS pair every 10.8 um) cross them at 270 VDD and
-248 VSS points, and these are the only places where current enters the block in the analysis. A
-chip that places the block at another offset moves the points by less than half a pitch, which
+These are the only places where current enters the block in the analysis. On the present die,
+in use since run 7, the M7 straps cross them at 240 VDD and 248 VSS points. The die of run 6 was
+2.16 um taller, so its M7 straps also reached the VDD strap at 165 um, which gave 270 VDD points.
+A chip that places the block at another offset moves the points by less than half a pitch, which
 changes no M7 strap's distance to its nearest point by more than 10 um. The list of points is
 generated from the routed DEF of both revisions, which must give the same straps.
+
+.. list-table:: Power and static IR drop at SS (run 9)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - base
+     - final
+   * - power in the workload
+     -
+     - 231.9 mW, 206.8 mW of it in the SRAMs
+     - 233.6 mW, 206.8 mW of it in the SRAMs
+   * - IR drop, VDD
+     - 3%
+     - 1.30% (8.19 mV)
+     - 1.30% (8.19 mV)
+   * - IR drop, VSS
+     - 3%
+     - 1.39% (8.77 mV)
+     - 1.35% (8.48 mV)
+
+The SRAM figure is the macros' Liberty power plus the stated power. The logic takes about 25 mW
+(base) and 27 mW (final), far below the plan's estimate, and the clock tree 7.2 and 8.2 mW of it.
+The worst VDD drop is at a SID bank of lane 3 near the east edge, and the worst VSS drop at an
+H-tree buffer. Both power and drop rest on the typical-only SRAM views and are estimates.
 
 Hierarchy
 =========
 
-The design is one flat level. No timing view of a partition is used, so no flat-timing check
-across levels is needed.
+The design is one flat level with no hardened partition inside it, so no flat-timing check across
+levels of its own is needed. The chip takes the block through its timing models, and each model
+is held to flat timing of the routed block at its corner before it is handed off (see the
+hand-off notes, *Zosma-GW hand-off notes*).
