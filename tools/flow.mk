@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/columns.tcl flow/macros.tcl flow/tracks.t
 	flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
 CTS_INPUTS = tools/flow.mk flow/config.mk flow/clock_tree.tcl flow/columns.tcl flow/modes.tcl flow/post_cts.tcl scripts/clock_report.tcl $(SDC_FILES)
-ROUTE_INPUTS = flow/config.mk flow/modes.tcl flow/global_route.tcl $(SDC_FILES)
+ROUTE_INPUTS = flow/config.mk flow/modes.tcl flow/global_route.tcl flow/route_rules.lef tools/route_rules.tcl tools/route_close.tcl $(SDC_FILES)
 FINAL_INPUTS = flow/config.mk
 
 .PHONY: synth floorplan place cts route final timing picture FORCE
