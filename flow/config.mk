@@ -85,4 +85,15 @@ export INPUT_HOLD_MARGIN = 15
 # ROUTE_WNS_FLOOR (ps) of being met.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
+# The router also keeps the line-end rules of route_rules.lef, which the technology LEF states too
+# narrowly for it; the hook that reads them stands with the other tool scripts.
+export ROUTE_RULES_LEF = $(FLOW_DIR)route_rules.lef
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)../tools/route_rules.tcl
+# Where the router ends with violations left, the hook calls it again from its own wires, and then
+# repairs timing on the extracted routed design to these margins (ps). Setup gets more than before
+# routing: the flow's reading of the north input paths came out 8 ps above sign-off's, and the ports'
+# paths should keep a margin for the neighbours' budgets.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)../tools/route_close.tcl
+export ROUTED_SETUP_MARGIN = 40
+export ROUTED_HOLD_MARGIN = 8
 export ROUTE_WNS_FLOOR = -25
