@@ -34,6 +34,12 @@ script-test:
 	grep -q '^FAIL  outline' build/check_outline_bad.log
 	! $(PYTHON) scripts/check_route.py base tests/cases/route_check/route_markers.json tests/cases/route_check/final_negative.json tests/cases/flow_slack/empty_pending
 	! $(PYTHON) scripts/check_route.py base tests/cases/route_check/route_clean.json tests/cases/route_check/final_no_hold.json tests/cases/flow_slack/empty_pending
+	$(PYTHON) scripts/check_route.py base tests/cases/route_check/route_two.json tests/cases/route_check/final_met.json tests/cases/flow_slack/empty_pending \
+	  --violations tests/cases/route_check/edge_markers.rpt
+	! $(PYTHON) scripts/check_route.py base tests/cases/route_check/route_two.json tests/cases/route_check/final_met.json tests/cases/flow_slack/empty_pending \
+	  --violations tests/cases/route_check/inner_marker.rpt
+	! $(PYTHON) scripts/check_route.py base tests/cases/route_check/route_markers.json tests/cases/route_check/final_met.json tests/cases/flow_slack/empty_pending \
+	  --violations tests/cases/route_check/edge_markers.rpt
 	! VT_DEF=tests/cases/vt_slvt_heavy.def openroad -exit -no_init scripts/vt_share.tcl > build/vt_share_bad.log 2>&1
 	! $(PYTHON) scripts/power_sources.py - tests/cases/power_straps.def tests/cases/power_straps_shifted.def
 	! CLOCK_DEF=tests/cases/clock_skewed.def CLOCK_SDC=tests/cases/clock_skewed.sdc openroad -exit -no_init scripts/clock_report.tcl > build/clock_report_bad.log 2>&1
@@ -111,7 +117,8 @@ layout-checks:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(REV) -j 4 --early build/flow/$(REV)/srv6_gateway-placed.def \
 	  --out build/signoff/early-$(REV)
 	$(PYTHON) scripts/check_route.py $(REV) build/flow/$(REV)/logs/asap7/srv6_gateway/$(REV)/5_2_route.json \
-	  build/flow/$(REV)/logs/asap7/srv6_gateway/$(REV)/6_report.json signoff/pending
+	  build/flow/$(REV)/logs/asap7/srv6_gateway/$(REV)/6_report.json signoff/pending \
+	  --violations build/flow/$(REV)/reports/asap7/srv6_gateway/$(REV)/5_route_drc_close.rpt
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(REV) -j 4 --only placement,macros,grid,routing --out build/signoff/routed-$(REV)
 	VT_DEF=build/flow/$(REV)/srv6_gateway-final.def openroad -exit -no_init scripts/vt_share.tcl
 	CLOCK_DEF=build/flow/$(REV)/srv6_gateway-final.def CLOCK_SPEF=build/flow/$(REV)/srv6_gateway-final.spef \
