@@ -2,9 +2,11 @@
 # 1. detailed_route may end with violations left (DRT-9910) and says that a further call goes on from
 #    its wires: call it again, at most three times, while the count falls. The count comes from
 #    drt::check_drc with the rules of flow/route_rules.lef loaded, the check that detailed_route ends with.
-# 2. The line-end rules move wires, clock wires too, so timing is repaired on extracted parasitics
+# 2. Where calls no longer gain, the nets of each marker that is not between level line ends (see
+#    scripts/check_route.py) lose their wires and are routed anew, at most twice.
+# 3. The line-end rules move wires, clock wires too, so timing is repaired on extracted parasitics
 #    (repair_routed_timing routes and extracts again), to ROUTED_SETUP_MARGIN and ROUTED_HOLD_MARGIN.
-# 3. The count of step 1 again, with the same calls where that repair left violations.
+# 4. Steps 1 and 2 again.
 proc route_violations {report} {
   drt::check_drc -output_file $report
   set count 0
@@ -16,6 +18,54 @@ proc route_violations {report} {
   return $count
 }
 
+# Signal nets of the markers in a report, but for keep-out markers between level line ends: those
+# with no extent along the layer's direction (M4 horizontal, M5 vertical).
+proc marked_nets {report} {
+  set nets {}
+  set type ""
+  set sources {}
+  set lines [open $report]
+  while {[gets $lines line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^violation type: (\S+)} $line -> type]} {
+      set sources {}
+    } elseif {[string match "srcs:*" $line]} {
+      set sources [lrange $line 1 end]
+    } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x0 y0 x1 y1 layer]} {
+      set level [expr {$type eq "Lef58EolKeepOut" && (($layer eq "M5" && $y0 == $y1) || ($layer eq "M4" && $x0 == $x1))}]
+      if {!$level} {
+        foreach source $sources {
+          if {[string match "net:*" $source]} {
+            lappend nets [string map {"\\" ""} [string range $source 4 end]]
+          }
+        }
+      }
+    }
+  }
+  close $lines
+  return [lsort -unique $nets]
+}
+
+proc reroute_marked {report} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name [marked_nets $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "route_close: $count nets of the markers left lose their wires and are routed anew"
+  if {$count > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  return $count
+}
+
 proc close_route {label} {
   set report $::env(REPORTS_DIR)/5_route_drc_close.rpt
   set left [route_violations $report]
@@ -24,10 +74,14 @@ proc close_route {label} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
     set now [route_violations $report]
     puts "route_close: $now violations after call $call"
-    if {$now >= $left} {
-      return $now
-    }
+    set gained [expr {$now < $left}]
     set left $now
+    if {!$gained} { break }
+  }
+  for {set round 1} {$left > 0 && $round <= 2} {incr round} {
+    if {[reroute_marked $report] == 0} { break }
+    set left [route_violations $report]
+    puts "route_close: $left violations after rerouting, round $round"
   }
   return $left
 }
