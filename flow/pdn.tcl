@@ -20,10 +20,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.576 -pitch 10.8 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The kit's wide power via: V6 bars 0.288 um long, 0.096 um apart, with no enclosure on either metal.
-# pdngen's own arrays of square cuts stood 34 nm apart, under the 45 nm that the rules ask, and with
-# any pitch they keep 11 nm inside the strap's edges, where the rules want the cut to reach both edges.
-add_pdn_connect -grid core -layers {M6 M7} -fixed_vias {M7_M6widePWR1p152}
+# The kit's wide power via: V6 bars 0.288 um long, flush with both edges of the M7 strap. pdngen's own
+# arrays of square cuts keep 11 nm inside the strap's edges, where the rules want the cut to reach them.
+# Left to itself pdngen puts the bars 32 nm apart, under the 45 nm that the rules ask (V6.S.1-2-3):
+# three bars on a 0.096 um pitch (64 nm apart) fill the 0.288 um M6 strap.
+add_pdn_connect -grid core -layers {M6 M7} -fixed_vias {M7_M6widePWR1p152} -cut_pitch {0.532 0.096}
 
 # SRAMs
 # Their supply pins are M4 rails across the macro, which the M5 straps overhead pick up.
