@@ -13,7 +13,10 @@ set die_y1 [expr {[$die yMax] / $unit}]
 
 # Supply straps
 # A pin on a strap's track would have to jog around the strap, so such tracks are skipped. Each entry is
-# {low high} of one strap on its layer, across the strap's direction.
+# {low high} of one strap on its layer, across the strap's direction. The pins were frozen with M7 straps
+# 0.544 um wide (flow/frozen_pins.txt); the straps are 0.288 um wide since run 10, on the same centres,
+# so the tracks skipped on M7 are still those of a 0.544 um strap, and the pins stay where they were.
+set frozen_half_width {M7 0.272}
 set straps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
@@ -22,10 +25,19 @@ foreach net [$block getNets] {
       if {[$box isVia]} continue
       set layer [[$box getTechLayer] getName]
       if {[$box getDX] < [$box getDY]} {
-        dict lappend straps $layer [list [expr {[$box xMin] / $unit}] [expr {[$box xMax] / $unit}]]
+        set low [expr {[$box xMin] / $unit}]
+        set high [expr {[$box xMax] / $unit}]
       } else {
-        dict lappend straps $layer [list [expr {[$box yMin] / $unit}] [expr {[$box yMax] / $unit}]]
+        set low [expr {[$box yMin] / $unit}]
+        set high [expr {[$box yMax] / $unit}]
       }
+      if {[dict exists $frozen_half_width $layer]} {
+        set centre [expr {($low + $high) / 2}]
+        set half [dict get $frozen_half_width $layer]
+        set low [expr {$centre - $half}]
+        set high [expr {$centre + $half}]
+      }
+      dict lappend straps $layer [list $low $high]
     }
   }
 }
