@@ -2,34 +2,34 @@ name,figure,value
 srv6_gateway-base,bench_cycles,22197
 srv6_gateway-base,bench_headers_per_cycle,2
 srv6_gateway-base,bench_latency_cycles,13
-srv6_gateway-base,cell_area_um2,15137.7
+srv6_gateway-base,cell_area_um2,15115.9
 srv6_gateway-base,core_area_um2,53190.2
 srv6_gateway-base,die_area_um2,54608.5
 srv6_gateway-base,excepted_endpoints,606
 srv6_gateway-base,exceptions,9
 srv6_gateway-base,header_rate_g_per_s,2.69906
-srv6_gateway-base,hold_slack_ns,0.006823
+srv6_gateway-base,hold_slack_ns,0.007783
 srv6_gateway-base,max_delays_ns,10.741
 srv6_gateway-base,period_ns,0.741
-srv6_gateway-base,power_mw,231.937
-srv6_gateway-base,setup_slack_ns,0.054222
+srv6_gateway-base,power_mw,232.742
+srv6_gateway-base,setup_slack_ns,0.04458
 srv6_gateway-base,synth_cells,73080
 srv6_gateway-base,timed_endpoints,132200
-srv6_gateway-base,wire_length_um,1.15647e+06
+srv6_gateway-base,wire_length_um,1.15592e+06
 srv6_gateway-final,bench_cycles,22197
 srv6_gateway-final,bench_headers_per_cycle,2
 srv6_gateway-final,bench_latency_cycles,13
-srv6_gateway-final,cell_area_um2,16023.9
+srv6_gateway-final,cell_area_um2,16044.7
 srv6_gateway-final,core_area_um2,53190.2
 srv6_gateway-final,die_area_um2,54608.5
 srv6_gateway-final,excepted_endpoints,606
 srv6_gateway-final,exceptions,9
 srv6_gateway-final,header_rate_g_per_s,2.69906
-srv6_gateway-final,hold_slack_ns,0.002455
+srv6_gateway-final,hold_slack_ns,0.009009
 srv6_gateway-final,max_delays_ns,10.741
 srv6_gateway-final,period_ns,0.741
-srv6_gateway-final,power_mw,233.641
-srv6_gateway-final,setup_slack_ns,0.049684
+srv6_gateway-final,power_mw,232.85
+srv6_gateway-final,setup_slack_ns,0.072112
 srv6_gateway-final,synth_cells,77868
-srv6_gateway-final,timed_endpoints,135299
-srv6_gateway-final,wire_length_um,1.2077e+06
+srv6_gateway-final,timed_endpoints,135302
+srv6_gateway-final,wire_length_um,1.20104e+06
