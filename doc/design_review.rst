@@ -183,8 +183,10 @@ misses a limit, and *minor* otherwise.
      - ``make drc`` runs the platform deck's routing-layer rules over each revision's whole GDS,
        judged against the rules that the platform's stock block breaks.
      - ``make drc``. Run 9: 65,344 (base) and 65,966 (final) markers of five rules that the
-       stock block keeps, which the router's rules do not carry or no power strap can meet; open
-       in ``signoff/pending`` (record of runs 8 and 9).
+       stock block keeps (record of runs 8 and 9). Run 10 fixed them at their causes: M7 straps
+       as wide as the kit's V6 bars, and the router's M4 and M5 line-end keep-out in
+       ``flow/route_rules.lef``; no marker beyond the stock block's rules on either revision
+       (record of run 10).
    * - 23
      - No spare cells, so no metal-only change is possible after tape-out.
      - serious

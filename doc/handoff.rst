@@ -7,7 +7,11 @@ with four lanes, 36 SRAMs and two clocks, timed at 741 ps. It comes in two revis
 and ``final``, which share one outline and identical pins. The chip can take either without a
 change of its own.
 
-Every figure here is from run 9, the layout of both revisions that passed sign-off. The
+Figures are from run 9, the layout of both revisions that passed sign-off before run 10, except
+where run 10 is named: the power, the static drop and the clock figures of sign-off. Run 10 changed
+the M7 straps (0.288 um on the same centres), their V6 bars and the router's line-end rule, and
+routed both revisions anew; its sign-off figures are in the README and ``runs/signoff.csv``, and the
+other tables here have not been rewritten for it. The
 behaviour at the ports is in the interface description (*Zosma-GW interface*) and the design in
 the specification (*Zosma-GW gateway stage: specification*).
 
@@ -149,8 +153,8 @@ asynchronous to ``core_clk``.
 
 Insertion and skew come from the project's clock report, and the mean arrival from sign-off. The
 mean arrival is the point that every port budget counts from, so the parser's and the deparser's
-clocks should reach their registers at about the same time. Sign-off measured 45.6 ps (base) and
-49.9 ps (final) of ``core_clk`` skew at SS, and a mean ``apb_clk`` arrival of 96.7 ps and 113.1 ps.
+clocks should reach their registers at about the same time. Sign-off measured 43.0 ps (base) and
+53.4 ps (final) of ``core_clk`` skew at SS in run 10, and a mean ``apb_clk`` arrival of 99.3 ps and 111.7 ps.
 
 Port budgets
 ============
@@ -219,7 +223,7 @@ drives 2 fF, or 4 fF on the header outputs.
 Power
 =====
 
-The supply pins are the block's M7 straps, 0.544 um wide, running from 1.07 to 164.17 um above
+The supply pins are the block's M7 straps, 0.288 um wide, running from 1.07 to 164.17 um above
 the die's south edge. The 30 VDD straps are centred at x = 5.024 + 10.8k um (k = 0 to 29) and
 the 31 VSS straps at x = 4.160 + 10.8k um (k = 0 to 30).
 
@@ -232,7 +236,7 @@ crossings. Sign-off reads them from ``signoff/srv6_gateway.power.toml``, which
 (*Power grid*) shows why another offset of the mesh moves no strap more than 10 um from its
 nearest point.
 
-.. list-table:: Power and static IR drop at SS
+.. list-table:: Power and static IR drop at SS, run 10
    :header-rows: 1
 
    * - figure
@@ -241,24 +245,24 @@ nearest point.
      - final
    * - power in the workload
      -
-     - 231.9 mW
-     - 233.6 mW
+     - 232.7 mW
+     - 232.8 mW
    * - of it in the SRAMs
      -
      - 206.8 mW
      - 206.8 mW
    * - of it in the clock tree, registers and other logic
      -
-     - 7.2, 12.7 and 5.3 mW
-     - 8.2, 13.1 and 5.6 mW
+     - 7.9, 12.7 and 5.3 mW
+     - 7.3, 13.0 and 5.7 mW
    * - IR drop, VDD
      - 3% (18.9 mV)
-     - 1.30% (8.19 mV)
-     - 1.30% (8.19 mV)
+     - 1.66% (10.4 mV)
+     - 1.66% (10.4 mV)
    * - IR drop, VSS
      - 3% (18.9 mV)
-     - 1.39% (8.77 mV)
-     - 1.35% (8.48 mV)
+     - 1.62% (10.2 mV)
+     - 1.76% (11.1 mV)
 
 The workload is the testbench's sustained run at full rate on every lane. The SRAMs are taken at
 their Liberty power plus 1.8 mW for each 256x64 and 3.0 mW for each 256x128, so both power and
@@ -363,7 +367,7 @@ Hand-off views
 ``make views REV=base`` (or ``final``) writes every view of a revision from the flow's routed
 database into ``build/views/REV``, checks them, and writes ``MANIFEST.txt`` with each file's size
 and SHA-256. ``make views-commit REV=...`` copies the small views (the abstract, both SDC views,
-the pin table and the manifest) into ``views/REV`` in the repository, where those of run 9 stand
+the pin table and the manifest) into ``views/REV`` in the repository, where those of run 10 stand
 now. ``make handoff`` does both revisions and compares their pins.
 
 .. list-table::
@@ -479,42 +483,14 @@ What sign-off estimated, sampled or could not check
 Open items
 ==========
 
-- The whole-die DRC of the routing layers finds markers of five rules that the platform's stock
-  example block does not break. Sign-off's DRC counts all five among the rules that stock blocks
-  break, so it passes, and ``signoff/pending`` keeps them open under ``drc_routing_base`` and
-  ``drc_routing_final``.
-
-  .. list-table:: Whole-die DRC markers beyond the stock block's rules
-     :header-rows: 1
-
-     * - rule
-       - base
-       - final
-     * - V6.M7.AUX.2, V6 cut narrower than its M7 wire
-       - 52,948
-       - 52,948
-     * - M4.S.5, parallel M4 run on adjacent tracks shorter than 44 nm
-       - 8,892
-       - 9,514
-     * - M5.S.5, the same on M5
-       - 3,322
-       - 3,330
-     * - M4.S.3, M4 tips on adjacent tracks closer than 40 nm
-       - 130
-       - 117
-     * - M4.S.4, the same within one M4 shape
-       - 52
-       - 57
-     * - all five
-       - 65,344
-       - 65,966
-
-  V6.M7.AUX.2 wants every V6 cut exactly as wide as the M7 wire above it, which no cut on a
-  0.544 um M7 strap can be. The stock block breaks the same rule for its V4 and V5 cuts
-  (V4.M5.AUX.2 and V5.M6.AUX.2). The M4 and M5 run-length and tip-to-tip rules are not in the
-  router's technology rules, so the router never sees them. Both revisions also break the four
-  rules that the stock block breaks (V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2), with
-  140,109 markers (base) and 139,202 (final).
+- The whole-die DRC of the routing layers finds no marker beyond the rules that the platform's
+  stock example block breaks, in either revision (run 10; record *Run 10: the whole-die DRC markers
+  at their causes*). Run 9 had 65,344 (base) and 65,966 (final) markers of five further rules: V6
+  cuts inside the 0.544 um M7 straps, and M4 and M5 line ends on adjacent tracks, which the router
+  did not read from the technology LEF. The M7 straps are now 0.288 um wide with the kit's V6 bars,
+  and the router keeps a line-end keep-out of its own (``flow/route_rules.lef``). The four rules
+  that the stock block breaks (V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2) stay broken, as
+  there.
 - The front-end, V0 and M1 rules of the kit's deck were not run on the whole die, because on this
   die their gate and well rules had not ended after 30 minutes. Sign-off's sampled windows cover
   them.

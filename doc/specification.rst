@@ -741,9 +741,12 @@ Power grid
 
 M1 and M2 rails (0.018 um) follow the rows. M5 straps (0.12 um, vertical) and M6 straps (0.288
 um, horizontal), both at a 5.4 um pitch, cover the core and the macros, which connect from their
-M4 rails to M5. M7 straps (0.544 um wide, a VDD and VSS pair every 10.8 um) carry the block's
+M4 rails to M5. M7 straps (0.288 um wide, a VDD and VSS pair every 10.8 um) carry the block's
 supply pins, under the chip's M8 and M9 mesh. The block has 30 VDD and 31 VSS straps on M7, each
-running the height of the core.
+running the height of the core. Each crossing of an M6 and an M7 strap of one supply has three of
+the kit's wide V6 bars, 0.288 um long, which reach both edges of the M7 strap as the design rules
+ask of every V6 cut. Up to run 9 the straps were 0.544 um wide with square cuts inside them, which
+broke that rule.
 
 Static IR drop is limited to 3% of 0.63 V, 18.9 mV on each rail, at SS. The plan took the SRAMs
 at 1.8 mW (256x64) and 3.0 mW (256x128), 69.6 mW in all, which is 110.5 mA at 0.63 V, and the

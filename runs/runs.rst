@@ -7,7 +7,7 @@ router's count of tracks over the derated capacity, and from run 3 on no gcell e
 physical tracks. Area is the standard-cell area in um2, with taps at placement and without them
 after routing. The record column names the record of the run, and whether the figures are the
 flow's or sign-off's. The sign-off figures of each whole run are also in ``runs/signoff.csv``, which
-``signoff run --record`` writes; those of run 9 come from commit 48ed00e. Runs 1 to 6 were built at four or eight threads, depending on the
+``signoff run --record`` writes; those of run 10 come from commit ea92876. Runs 1 to 6 were built at four or eight threads, depending on the
 make target; from run 7 on every layout is built at four threads, whichever target starts it.
 
 .. list-table::
@@ -223,3 +223,23 @@ make target; from run 7 on every layout is built at four threads, whichever targ
      - 0
      - 16,024
      - root buffers and the whole sign-off (sign-off's slack and area)
+   * - 10
+     - base
+     - GDS, SIGNOFF PASS
+     - +44.6
+     - 0
+     - +7.8
+     - 196
+     - 0
+     - 15,116
+     - whole-die DRC markers at their causes (sign-off's slack and area)
+   * - 10
+     - final
+     - GDS, SIGNOFF PASS
+     - +72.1
+     - 0
+     - +9.0
+     - 189
+     - 0
+     - 16,045
+     - whole-die DRC markers at their causes (sign-off's slack and area)
