@@ -47,6 +47,7 @@ views: $(VIEWS_FILES)
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-timing REV=$(REV) \
 	    VIEW_CHECK_MODE=$${pair%:*} VIEW_CHECK_CORNER=$${pair#*:} || exit 1; \
 	done
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-hold REV=$(REV) > $(VIEWS_LOGS)/sram_hold_table.log
 	$(PYTHON) scripts/views_manifest.py $(REV) $(VIEWS_DIR) > $(VIEWS_DIR)/MANIFEST.txt.raw
 	$(VIEWS_FINISH) $(VIEWS_DIR)/MANIFEST.txt.raw $(VIEWS_DIR)/MANIFEST.txt scripts/views_manifest.py $(REV)
 
@@ -95,8 +96,10 @@ $(VIEWS_LOGS):
 	mkdir -p $@
 
 # Layout
-$(VIEWS_DIR)/srv6_gateway.gds: $(VIEWS_FINAL).gds | $(VIEWS_LOGS)
-	cp $< $@
+# The merge stamps the GDS with the time it ran, so the view's dates are set to zero to keep its
+# SHA-256 in the committed manifest true of every rebuild.
+$(VIEWS_DIR)/srv6_gateway.gds: $(VIEWS_FINAL).gds scripts/gds_fixed_dates.py | $(VIEWS_LOGS)
+	$(PYTHON) scripts/gds_fixed_dates.py $< $@
 
 # The routed database, for the level that takes the block and for ECOs, and the same as DEF, since
 # laypnr's database format is newer than the one that OpenROAD reads
