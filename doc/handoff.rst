@@ -7,11 +7,10 @@ with four lanes, 36 SRAMs and two clocks, timed at 741 ps. It comes in two revis
 and ``final``, which share one outline and identical pins. The chip can take either without a
 change of its own.
 
-Figures are from run 9, the layout of both revisions that passed sign-off before run 10, except
-where run 10 is named: the power, the static drop and the clock figures of sign-off. Run 10 changed
-the M7 straps (0.288 um on the same centres), their V6 bars and the router's line-end rule, and
-routed both revisions anew; its sign-off figures are in the README and ``runs/signoff.csv``, and the
-other tables here have not been rewritten for it. The
+Figures are from run 10, the layouts that sign-off passed with the M7 straps at 0.288 um, read
+from sign-off's reports and the project's scripts on the layouts that ``make`` builds from the
+release commit. Those layouts are the same as run 10's to the byte (their DEF and routed database
+have the SHA-256 that the committed manifests give). The
 behaviour at the ports is in the interface description (*Zosma-GW interface*) and the design in
 the specification (*Zosma-GW gateway stage: specification*).
 
@@ -134,27 +133,28 @@ asynchronous to ``core_clk``.
      - final FF
    * - insertion delay, latest sink
      - 380 ps
-     - 349.3
-     - 250.2
-     - 355.9
-     - 252.0
+     - 348.7
+     - 251.8
+     - 347.4
+     - 248.6
    * - skew
      - 60 ps
-     - 49.0
-     - 41.2
-     - 49.7
-     - 38.7
+     - 45.6
+     - 39.1
+     - 52.9
+     - 43.6
    * - mean arrival at the registers, sign-off
      -
-     - 308.8
-     - 219.9
-     - 315.7
-     - 224.1
+     - 310.3
+     - 220.9
+     - 311.8
+     - 222.1
 
 Insertion and skew come from the project's clock report, and the mean arrival from sign-off. The
 mean arrival is the point that every port budget counts from, so the parser's and the deparser's
-clocks should reach their registers at about the same time. Sign-off measured 43.0 ps (base) and
-53.4 ps (final) of ``core_clk`` skew at SS in run 10, and a mean ``apb_clk`` arrival of 99.3 ps and 111.7 ps.
+clocks should reach their registers at about the same time. The port registers lie within 20.3 ps
+(base) and 16.8 ps (final) of it at SS, against sign-off's 37 ps. The mean ``apb_clk`` arrival is
+99.3 ps (base) and 111.7 ps (final) at SS, and 62.1 ps and 68.3 ps at FF.
 
 Port budgets
 ============
@@ -177,37 +177,37 @@ new data at an input as early as that mean arrival, and its outputs change no ea
      - ``core_clk``
      - 300 ps
      - 421 ps
-     - +63.6 / +72.7 ps
+     - +50.3 / +76.9 ps
    * - ``hdr_in_tready`` (out)
      - ``core_clk``
      - 300 ps
      - 421 ps
-     - +151.9 / +152.6 ps
+     - +151.1 / +131.3 ps
    * - ``hdr_out_tready`` (in)
      - ``core_clk``
      - 370 ps
      - 351 ps
-     - +54.3 / +40.6 ps
+     - +52.8 / +71.0 ps
    * - ``hdr_out_tvalid``, ``hdr_out_tlast``, ``hdr_out_tdata``, ``hdr_out_tuser`` (out)
      - ``core_clk``
      - 370 ps
      - 351 ps
-     - +131.5 / +105.1 ps
+     - +131.4 / +112.7 ps
    * - APB inputs
      - ``apb_clk``
      - 2.0 ns
      - 2.85 ns
-     - +2,131.2 / +1,930.2 ps
+     - +2,058.4 / +2,096.3 ps
    * - APB outputs
      - ``apb_clk``
      - 2.0 ns
      - 2.85 ns
-     - +2,463.4 / +2,439.8 ps
+     - +2,474.7 / +2,437.7 ps
    * - ``scan_in``, ``scan_en``, ``scan_out``, shift mode only
      - ``core_clk``, and ``apb_clk`` for chain 32
      - 4.0 ns of 10 ns
      - about 6 ns
-     - +4,044 / +4,016 ps, worst shift path in sign-off (from ``scan_en``)
+     - +4,014 / +3,996 ps, worst shift path in sign-off (from ``scan_en``)
    * - ``core_rst_n``, ``apb_rst_n``
      - none
      - no budget
@@ -216,8 +216,7 @@ new data at an input as early as that mean arrival, and its outputs change no ea
 
 The slack column comes from the project's port path report (``scripts/port_paths.tcl``) on the
 routed design with the flow's parasitics. It is the block's own margin, and the
-neighbours' budgets stay as stated. The port registers lie within 37 ps (5% of the period) of
-the mean arrival. The constraints assume that a BUFx4 drives every input and that every output
+neighbours' budgets stay as stated. The constraints assume that a BUFx4 drives every input and that every output
 drives 2 fF, or 4 fF on the header outputs.
 
 Power
@@ -311,7 +310,7 @@ each revision, and their order and lengths differ between the revisions.
      - 768 to 769
    * - 8 to 15 (lane 1)
      - ``core_clk``
-     - 783 to 784
+     - 782 to 783
      - 802 to 803
    * - 16 to 23 (lane 2)
      - ``core_clk``
@@ -397,7 +396,8 @@ now. ``make handoff`` does both revisions and compares their pins.
      - pin table, centre and box of every pin in um
 
 The GDS leaves the SRAMs empty because the kit gives them as abstracts only, so the chip merges
-their layout. Each timing model states in its header what it carries:
+their layout. Its library and structure dates are set to zero, since the merge stamps the time it
+ran, so every rebuild of a revision gives the SHA-256 of the committed manifest. Each timing model states in its header what it carries:
 
 - The setup and hold checks include the 5% OCV derates, and the delay and clock tree arcs include
   none. The chip must derate the block's delays by 0.95 early and 1.05 late and leave its checks
@@ -426,7 +426,7 @@ power figure that involves an SRAM is therefore an estimate, in these notes and 
 Sign-off
 ========
 
-Both revisions of run 9 pass the whole sign-off run. Its worst slack in each mode and corner,
+Both revisions of run 10 pass the whole sign-off run. Its worst slack in each mode and corner,
 with extracted parasitics and the 5% derates, is:
 
 .. list-table:: Worst slack in sign-off, ps, base / final
@@ -439,28 +439,28 @@ with extracted parasitics and the 5% derates, is:
      - FF
    * - functional
      - setup
-     - +54.2 / +49.7
-     - +137.6 / +137.6
-     - +180.4 / +177.7
+     - +44.6 / +72.1
+     - +130.4 / +151.4
+     - +176.1 / +189.4
    * - functional
      - hold
-     - +21.1 / +34.1
-     - +14.1 / +17.2
-     - +6.8 / +2.5
+     - +25.1 / +34.0
+     - +15.3 / +17.6
+     - +7.8 / +9.0
    * - shift
      - setup
-     - +4,043.6 / +4,016.2
-     - +4,641.1 / +4,615.3
-     - +4,947.3 / +4,920.7
+     - +4,014.3 / +3,996.4
+     - +4,633.5 / +4,614.8
+     - +4,938.2 / +4,936.8
    * - shift
      - hold
-     - +21.1 / +34.1
-     - +14.1 / +16.9
-     - +6.8 / +2.5
+     - +25.1 / +34.0
+     - +15.3 / +17.6
+     - +7.8 / +9.0
 
-The worst hold path at FF in both revisions runs from a lane 2 table access register to a data
-input of a VNI way, so it rests on the typical-only SRAM views. The worst clock slew at TT is
-35.1 ps (base) and 29.6 ps (final), against 60 ps.
+The worst setup path at SS in both revisions starts at ``hdr_out_tready``, the deparser's ready,
+and the worst hold path at FF is a scan input between two registers of one lane. The worst clock
+slew at TT is 36.9 ps (base) and 41.8 ps (final), against 60 ps.
 
 What sign-off estimated, sampled or could not check
 ===================================================
