@@ -243,3 +243,23 @@ make target; from run 7 on every layout is built at four threads, whichever targ
      - 0
      - 16,045
      - whole-die DRC markers at their causes (sign-off's slack and area)
+   * - release 1.0
+     - base
+     - GDS, SIGNOFF PASS
+     - +44.6
+     - 0
+     - +7.8
+     - 196
+     - 0
+     - 15,116
+     - release 1.0 run, run 10 rebuilt from a clean checkout of 7f9d8f7 (sign-off's slack and area)
+   * - release 1.0
+     - final
+     - GDS, SIGNOFF PASS
+     - +72.1
+     - 0
+     - +9.0
+     - 189
+     - 0
+     - 16,045
+     - release 1.0 run, run 10 rebuilt from a clean checkout of 7f9d8f7 (sign-off's slack and area)
