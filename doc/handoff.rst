@@ -10,7 +10,8 @@ change of its own.
 Figures are from run 10, the layouts that sign-off passed with the M7 straps at 0.288 um, read
 from sign-off's reports and the project's scripts on the layouts that ``make`` builds from the
 release commit. Those layouts are the same as run 10's to the byte (their DEF and routed database
-have the SHA-256 that the committed manifests give). The
+have the SHA-256 that the committed manifests give), and the release run of 1.0 (record *Release
+1.0 run*) passed sign-off on them with the same figures. The
 behaviour at the ports is in the interface description (*Zosma-GW interface*) and the design in
 the specification (*Zosma-GW gateway stage: specification*).
 
