@@ -1,0 +1,1 @@
+[INFO DRT-9905] check_wiring: 0 faults.
