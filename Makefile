@@ -4,14 +4,20 @@ REVISIONS = base final
 SIGNOFF_CONFIG = signoff/srv6_gateway.toml
 PYTHON ?= python3
 
+ECO_CONFIG = signoff/srv6_gateway-eco1.toml
+
 .PHONY: all test model-test script-test xcheck function-signoff layout layout-checks netlist-checks netlist-faults revision-pair handoff pictures signoff signoff-record drc
 
 all: handoff
 
-# Hand-off views of both revisions, and their pins compared
+# Hand-off views of both revisions and of ECO 1 on each, and their pins compared
 handoff: layout
 	for rev in $(REVISIONS); do $(MAKE) --no-print-directory views REV=$$rev || exit 1; done
 	$(MAKE) --no-print-directory pins-compare
+	for rev in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory eco1 REV=$$rev > build/eco1-$$rev.log 2>&1 || { tail -20 build/eco1-$$rev.log; exit 1; }; \
+	  $(MAKE) --no-print-directory eco1-views REV=$$rev || exit 1; \
+	done
 
 include tools/flow.mk
 include tools/sim.mk
@@ -19,6 +25,9 @@ include tools/equiv.mk
 include tools/scan_shift.mk
 include tools/views.mk
 include tools/congestion.mk
+include eco/source.mk
+include tools/eco.mk
+include tools/eco_sim.mk
 
 # Reference model and generated cases
 model-test:
@@ -78,6 +87,20 @@ script-test:
 	  --guides tests/cases/congestion/unknown_layer.guide --layers M2-M7 --adjustment 0.25 --out build/congestion_case --title case
 	! $(PYTHON) scripts/congestion_regions.py overflow --def tests/cases/congestion/placed.def $(addprefix --lef ,$(CONGESTION_LEFS)) \
 	  --out build/congestion_case --title case routed=tests/cases/congestion/no_such.rpt
+	$(PYTHON) scripts/eco_markers.py tests/cases/eco/start_drc.rpt tests/cases/eco/same_drc.rpt --nets build/eco_marked.txt \
+	  --wiring tests/cases/eco/wiring_clean.log
+	! $(PYTHON) scripts/eco_markers.py tests/cases/eco/start_drc.rpt tests/cases/eco/added_drc.rpt --nets build/eco_marked.txt \
+	  --wiring tests/cases/eco/wiring_clean.log
+	! $(PYTHON) scripts/eco_markers.py tests/cases/eco/start_drc.rpt tests/cases/eco/same_drc.rpt --nets build/eco_marked.txt \
+	  --wiring tests/cases/eco/wiring_fault.log
+	$(PYTHON) scripts/eco_wire_changes.py tests/cases/eco/start.def tests/cases/eco/signal_layer.def --frozen V7,M8,V8,M9 \
+	  --out build/eco_changed.txt
+	! $(PYTHON) scripts/eco_wire_changes.py tests/cases/eco/start.def tests/cases/eco/frozen_layer.def --frozen V7,M8,V8,M9 \
+	  --out build/eco_changed.txt
+	$(PYTHON) scripts/eco_splice.py tests/cases/eco/edited.def tests/cases/eco/scratch.def build/eco_spliced.def \
+	  --new tests/cases/eco/new.txt --cut tests/cases/eco/cut.txt --tapped tests/cases/eco/tapped.txt
+	! $(PYTHON) scripts/eco_splice.py tests/cases/eco/edited.def tests/cases/eco/scratch_unrouted.def build/eco_spliced.def \
+	  --new tests/cases/eco/new.txt --cut tests/cases/eco/cut.txt --tapped tests/cases/eco/tapped.txt
 
 # Netlist checks of the flow's last database: equivalence with the RTL and a shift through every chain
 netlist-checks:
@@ -200,20 +223,38 @@ revision-pair:
 	done
 	@echo "PASS spare cells at the places listed in flow/spare_cells.txt in both revisions"
 
-# What CI runs: the function checks and both revisions' layouts side by side, each job's output in one piece
+# ECO 1 on one revision's routed release 1.0 database, with its checks: router markers and slack
+# against signoff/pending, the changed wires and layers, the proofs against the patched RTL, the slack
+# of the ECO's own paths, and sign-off's lock and frozen checks
+eco-revision-%: | build
+	$(MAKE) --no-print-directory eco1 REV=$* > build/eco1-$*.log 2>&1 || (tail -20 build/eco1-$*.log; false)
+	grep -E '^(eco1|markers|shut in)' build/eco1-$*.log
+	$(MAKE) --no-print-directory eco1-checks REV=$*
+	for corner in SS FF; do \
+	  ECO_DEF=build/eco1/$*/srv6_gateway-eco1.def ECO_SPEF=build/eco1/$*/srv6_gateway-eco1.spef ECO_CORNER=$$corner \
+	    openroad -exit -no_init scripts/eco_paths.tcl > build/eco1/$*/paths_$$corner.log 2>&1 \
+	    || { tail -20 build/eco1/$*/paths_$$corner.log; exit 1; }; \
+	  grep -A1 '^ECO .*slack' build/eco1/$*/paths_$$corner.log | grep -v '^--\|STA-1010'; \
+	done
+	signoff run $(ECO_CONFIG) -D variant=$* -j 2 --only lock,frozen --out build/signoff/eco1-frozen-$*
+
+# What CI runs: the function checks and both revisions' layouts side by side, each job's output in one
+# piece, then ECO 1 on both
 test: | build
 	$(MAKE) model-test
 	$(MAKE) script-test
 	$(MAKE) xcheck
+	$(MAKE) eco-bench
 	$(MAKE) -j 4 --output-sync=target function-base function-final revision-base revision-final
+	$(MAKE) -j 2 --output-sync=target eco-revision-base eco-revision-final
 	$(MAKE) revision-pair
 	$(MAKE) netlist-faults
 
 build:
 	mkdir -p build
 
-# Every check of the sign-off command on both revisions, one at a time, then the project's own checks
-# (outside CI). The run is a release run: its figures are held to runs/signoff.csv and nothing may be
+# Every check of the sign-off command on both revisions and on ECO 1 of each, one at a time, with the
+# project's own checks (outside CI). The run is a release run: its figures are held to runs/signoff.csv and nothing may be
 # open. Every step runs, and the target fails if any of them failed.
 SIGNOFF_RUN = --release
 # The whole-die DRC of both revisions runs beside the sign-off runs, three threads each.
@@ -224,6 +265,10 @@ signoff: handoff
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$rev -j 8 $(SIGNOFF_RUN) --out build/signoff/full-$$rev || status=1; \
 	  $(MAKE) --no-print-directory layout-checks REV=$$rev || status=1; \
 	  $(MAKE) --no-print-directory netlist-checks REV=$$rev || status=1; \
+	done; \
+	for rev in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory eco-revision-$$rev || status=1; \
+	  signoff run $(ECO_CONFIG) -D variant=$$rev -j 8 $(SIGNOFF_RUN) --out build/signoff/full-$$rev-eco1 || status=1; \
 	done; \
 	$(MAKE) --no-print-directory revision-pair || status=1; \
 	wait $$drc || status=1; \

@@ -1,8 +1,8 @@
 # ECO 1 on a routed revision: MPLS unicast as an inner protocol, made from spare cells in metal only.
 # Release 1.0's Protocol Type decode stays, and the cone of eco/mpls_cone.sv, mapped to the spare
-# cells' masters, corrects its outputs ahead of the stage 1 registers. Each gate of that cone takes
-# the nearest free spare of its master on the die, lane by lane. No cell is
-# added, removed, moved or resized, and only the nets whose pins change are routed again.
+# cells' masters, corrects its outputs ahead of the stage 1 registers. Each gate of the cone first takes
+# the nearest free spare of its master, and moves and swaps then shorten the cone's longest path. No
+# cell is added, removed, moved or resized, and only the nets whose pins change are routed again.
 
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
