@@ -276,3 +276,11 @@ Where requests meet
      - ``PSLVERR``, no effect.
    * - Lower-word writes to two tables before one commit
      - The commit takes the last value written to each slot, whichever table it was written for.
+
+Release 1.1
+===========
+
+Release 1.1 has the same ports, registers and timing. One outcome at the header output changes: a
+header with Protocol Type 0x8847 (MPLS unicast) and Version 0 leaves with SRH Next Header 137 in
+byte 40 of beat 0 and with ``hdr_out_tuser`` bit 29 (malformed) clear, where release 1.0 gave 59 and
+set the bit. The specification's SRH assembler section gives the whole mapping.

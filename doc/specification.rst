@@ -303,6 +303,16 @@ padding. The metadata of both beats of a header is the same:
    * - 63:56
      - 0
 
+Release 1.1: MPLS as an inner protocol
+--------------------------------------
+
+Release 1.1 adds one Protocol Type to the table above. Protocol Type 0x8847 (MPLS unicast) gives
+SRH Next Header 137 (MPLS-in-IP), and such a header is not flagged malformed for its Protocol Type.
+Every other Protocol Type keeps its release 1.0 value, 0x8848 included (59, malformed), and a
+header with a nonzero Version is still flagged malformed whatever its Protocol Type. No register,
+port, latency or table changes. Release 1.1 is made as a metal-only ECO of release 1.0's layouts
+(see the hand-off notes), and its RTL is release 1.0's with the patches of ``eco/`` applied.
+
 Pipeline and flow control
 =========================
 
