@@ -57,7 +57,7 @@ the same 1,326 cells at the same places, listed in ``flow/spare_cells.txt``, whi
      - 57.5%
      - 60.7%
 
-No entry was needed for them: eqcheck proved both routed netlists of run 8 equal to the RTL with
+No entry was needed for them: the equivalence checker proved both routed netlists of run 8 equal to the RTL with
 the spare cells in place, and the floorplan check counts 24,274 (base) and 24,894 (final) scan
 flops, every one in a chain.
 

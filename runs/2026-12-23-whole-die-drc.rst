@@ -20,7 +20,7 @@ M4.S.3 to M4.S.5 and M5.S.5 (13,018 markers on the final revision)
    The deck wants two wires on adjacent tracks either not to overlap or to run side by side for 44
    nm (M4.S.5, M5.S.5), and their tips on adjacent tracks 40 nm apart (M4.S.3, M4.S.4). The
    technology LEF has a line-end keep-out on M4 and M5 that asks for this (0.048 um back and
-   forward, 0.02425 um to the side), but laypnr's router and checker do not read it as reaching the
+   forward, 0.02425 um to the side), but the router and its checker do not read it as reaching the
    wire on the next track, 24 nm away: its ``drt::check_drc`` found no violation on run 9's final
    revision. Read with the side reach widened to 0.030 um, the same check found 11,054 (7,775 on
    M4, 3,279 on M5). The markers that stayed after that sat between a signal wire's tip and an M4
