@@ -161,7 +161,8 @@ revision-%: | build
 	$(MAKE) --no-print-directory netlist-checks REV=$*
 	$(MAKE) --no-print-directory views REV=$*
 
-# Pictures for runs/: each routed revision, and its congestion after global routing
+# Pictures for runs/: each routed revision, its congestion after global routing, and lane 1 of the base
+# revision after ECO 1, with the spare cells in use and the ECO's nets highlighted
 pictures:
 	for rev in $(REVISIONS); do \
 	  DESIGN_DEF=build/flow/$$rev/srv6_gateway-final.def PICTURE=$(CURDIR)/runs/$$rev-routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -169,6 +170,9 @@ pictures:
 	  $(PYTHON) scripts/congestion_picture.py build/flow/$$rev/srv6_gateway-placed.def \
 	    build/flow/$$rev/reports/asap7/srv6_gateway/$$rev/congestion_post_recover_power.rpt runs/$$rev-congestion.png || exit 1; \
 	done
+	DESIGN_DEF=build/eco1/base/srv6_gateway-eco1.def PICTURE=$(CURDIR)/runs/eco1-base-lane1.png PICTURE_AREA="55 0 170 125" \
+	  PICTURE_RESOLUTION=0.08 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/eco1_picture.tcl \
+	  > build/picture-eco1.log 2>&1
 
 # Whole-die DRC of each revision's routing layers (V1 to V9 and M2 to M9) with the rules of the
 # platform's KLayout deck, judged against the rules that the platform's stock example block (the

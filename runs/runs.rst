@@ -263,3 +263,23 @@ make target; from run 7 on every layout is built at four threads, whichever targ
      - 0
      - 16,045
      - release 1.0 run, run 10 rebuilt from a clean checkout of 7f9d8f7 (sign-off's slack and area)
+   * - ECO 1
+     - base
+     - metal-only ECO routed, GDS; setup open
+     - -41.9
+     - -110.7
+     - +8.3
+     - not global routed
+     - 0 added
+     - 15,116 (cells unchanged)
+     - ECO 1 (the flow's extracted timing, at commit 1f6889f)
+   * - ECO 1
+     - final
+     - metal-only ECO routed, GDS; setup open
+     - -49.1
+     - -110.5
+     - +8.9
+     - not global routed
+     - 0 added
+     - 16,045 (cells unchanged)
+     - ECO 1 (the flow's extracted timing, at commit 1f6889f)
