@@ -28,6 +28,7 @@ include tools/congestion.mk
 include eco/source.mk
 include tools/eco.mk
 include tools/eco_sim.mk
+include drc_front_end.mk
 
 # Reference model and generated cases
 model-test:

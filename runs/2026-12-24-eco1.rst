@@ -221,6 +221,14 @@ What is not done
 - Setup at SS is missed on ECO 1's paths, in both revisions (``signoff/pending``), so the ECO's
   whole sign-off and release 1.1 wait for it. A timing-driven binding, with the static timer in the
   loop and the tap points kept off release 1.0's critical nets, is the next try.
-- Sign-off's whole run was not made on the ECO configurations. ``lock`` and ``frozen`` passed on
-  both, and ``lock``, ``design`` and ``bench`` (all 12 runs, ``mpls`` included) passed on both
-  patched revisions on the RTL.
+- Sign-off's whole run of ``srv6_gateway-base-eco1`` (commit 1f6889f, eight jobs, 50 min 11 s) gave
+  ``SIGNOFF FAIL`` with 29 checks passed, ``slack`` open and ``record`` failed::
+
+     OPEN  slack   35 of 36 items passed
+           fail setup/func/SS: -0.031548 ns (at least 0), g_lane[1].u_lane.u_input.window[28]$_DFF_P_/QN
+           to g_lane[1].u_lane.u_assembler.malformed_1$_DFF_P_/D; 3 of 51497 endpoints miss
+     PASS  frozen  10 of 10 items passed
+     PASS  faults  1 of 1 items passed
+     FAIL  record  (no row of the ECO in runs/signoff.csv)
+
+  Sign-off reads -31.5 ps where the flow reads -41.9. The final revision's ECO had no whole run.
