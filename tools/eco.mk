@@ -12,14 +12,24 @@ ECO_START_DEF = $(FLOW_BUILD)/srv6_gateway-final.def
 ECO_THREADS = 4
 # Layers that the ECO's nets may use. The pins of ASAP7's cells lie on M1, and a way into a pin may
 # rise to M4 where the tracks above it are taken.
-ECO_TRIES = 4
-# A cone net with a load further from its driver (um) gets a spare buffer at the driver
-ECO_BUFFER_REACH = 40
-# The binding's delay model, in microns of wire: a gate, and the old decode outputs' lateness
-ECO_GATE_UM = 10
-ECO_OLD_UM = 150
-ECO_TAP_WEIGHT = 0
-ECO_ENV = ECO_BUFFER_REACH=$(ECO_BUFFER_REACH) ECO_GATE_UM=$(ECO_GATE_UM) ECO_OLD_UM=$(ECO_OLD_UM) ECO_TAP_WEIGHT=$(ECO_TAP_WEIGHT) PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_RULES_LEF=flow/route_rules.lef ECO_THREADS=$(ECO_THREADS) \
+ECO_TRIES = 6
+# The binding's timing model and search: wire capacitance per micron of a changed net (the platform's
+# 0.17 fF/um on M2 to M7, with a fifth for detours), the slack (ps) past which a lane seeks shorter
+# wire instead, the passes of moves and swaps, and the free spares tried for a gate at each aim point
+ECO_WIRE_FF_UM = 0.2
+# and its resistance per micron, the platform's signal wire resistance (kOhm/um), weighted as fitted
+# on a routed base ECO: with its extracted wire caps as lumped loads, a weight of 0.5 left the 20
+# stage 1 registers' slack 5.5 ps above the extracted timing on average, 1.0 left it 14.1 ps below
+ECO_WIRE_KOHM_UM = 0.032
+ECO_WIRE_RC_WEIGHT = 0.6
+ECO_SLACK_GOAL = 40
+ECO_PASSES = 8
+ECO_CANDIDATES = 12
+# A cone net with a load further from its driver (um) is tried with a spare buffer
+ECO_BUFFER_REACH = 25
+ECO_ENV = ECO_BUFFER_REACH=$(ECO_BUFFER_REACH) ECO_WIRE_FF_UM=$(ECO_WIRE_FF_UM) ECO_WIRE_KOHM_UM=$(ECO_WIRE_KOHM_UM) ECO_WIRE_RC_WEIGHT=$(ECO_WIRE_RC_WEIGHT) ECO_SLACK_GOAL=$(ECO_SLACK_GOAL) \
+	ECO_PASSES=$(ECO_PASSES) ECO_CANDIDATES=$(ECO_CANDIDATES) ECO_SDC=constraints/func.sdc ECO_START_SPEF=$(ORFS_RESULTS)/6_final.spef \
+	PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_RULES_LEF=flow/route_rules.lef ECO_THREADS=$(ECO_THREADS) \
 	ECO_RULES_TCL=tools/eco_rules.tcl ECO_WIRING_TCL=tools/eco_wiring.tcl
 ECO_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
@@ -51,17 +61,29 @@ $(ECO_BUILD)/start_drc.rpt: $(FLOW_BUILD)/final.done flow/eco1_finish.tcl flow/r
 		laypnr -exit -no_init flow/eco1_finish.tcl > $(ECO_BUILD)/start_check.log 2>&1 || (tail -20 $(ECO_BUILD)/start_check.log; false)
 	mv $@.new $@
 
-# Bind, route and splice; where a try leaves router markers that the start design lacks, their nets
-# are routed anew as a whole in the next try.
-ECO_ROUTE_INPUTS = $(ECO_BUILD)/cone/cone.v $(ECO_BUILD)/start_drc.rpt flow/eco1.tcl flow/eco1_finish.tcl tools/eco_rules.tcl tools/eco_wiring.tcl \
-	scripts/eco_splice.py scripts/eco_markers.py tools/eco.mk
-$(ECO_BUILD)/route.done: $(FLOW_BUILD)/final.done $(ECO_ROUTE_INPUTS)
+# Binding, once: the timing-driven choice of spares, on the start database (flow/eco1.tcl)
+ECO_BIND_INPUTS = $(ECO_BUILD)/cone/cone.v flow/eco1.tcl scripts/spef_without.py scripts/corner_libraries.tcl \
+	constraints/func.sdc constraints/interfaces.sdc tools/eco.mk
+$(ECO_BUILD)/bind.done: $(FLOW_BUILD)/final.done $(ECO_BIND_INPUTS)
+	rm -rf $(ECO_BUILD)/bind
+	mkdir -p $(ECO_BUILD)/bind
+	printf 'read_db %s\nsource flow/eco1.tcl\n' $(ECO_START_DB) > $(ECO_BUILD)/bind/run.tcl
+	$(ECO_ENV) ECO_OUT_DIR=$(ECO_BUILD)/bind ECO_CONE=$(ECO_BUILD)/cone/cone.v \
+		laypnr -exit -no_init $(ECO_BUILD)/bind/run.tcl > $(ECO_BUILD)/bind/eco1.log 2>&1 || { tail -20 $(ECO_BUILD)/bind/eco1.log; exit 1; }
+	grep -E '^eco1: (lanes in|lane [0-9]+ (takes|bound))|spare cells used' $(ECO_BUILD)/bind/eco1.log
+	touch $@
+
+# Route and splice; where a try leaves router markers that the start design lacks, their nets are
+# routed anew as a whole in the next try.
+ECO_ROUTE_INPUTS = $(ECO_BUILD)/bind.done $(ECO_BUILD)/start_drc.rpt flow/eco1_route.tcl flow/eco1_finish.tcl tools/eco_rules.tcl \
+	tools/eco_wiring.tcl scripts/eco_splice.py scripts/eco_markers.py tools/eco.mk
+$(ECO_BUILD)/route.done: $(ECO_ROUTE_INPUTS)
 	rm -rf $(ECO_BUILD)/try*
-	printf 'read_db %s\nsource flow/eco1.tcl\n' $(ECO_START_DB) > $(ECO_BUILD)/eco1_run.tcl
+	printf 'read_db %s\nsource flow/eco1_route.tcl\n' $(ECO_BUILD)/bind/eco1_bound.odb > $(ECO_BUILD)/eco1_run.tcl
 	: > $(ECO_BUILD)/reroute.txt
 	for try in $$(seq 1 $(ECO_TRIES)); do \
 		out=$(ECO_BUILD)/try$$try; mkdir -p $$out; cp $(ECO_BUILD)/reroute.txt $$out/reroute.txt; \
-		$(ECO_ENV) ECO_OUT_DIR=$$out ECO_CONE=$(ECO_BUILD)/cone/cone.v ECO_REROUTE=$$out/reroute.txt \
+		$(ECO_ENV) ECO_OUT_DIR=$$out ECO_BOUND=$(ECO_BUILD)/bind/eco1_bound.txt ECO_REROUTE=$$out/reroute.txt \
 			laypnr -exit -no_init $(ECO_BUILD)/eco1_run.tcl > $$out/eco1.log 2>&1; status=$$?; \
 		grep '^eco1:' $$out/eco1.log; \
 		if [ $$status -ne 0 ]; then \
@@ -76,6 +98,7 @@ $(ECO_BUILD)/route.done: $(FLOW_BUILD)/final.done $(ECO_ROUTE_INPUTS)
 		grep 'check_wiring:' $$out/finish.log; \
 		if python3 scripts/eco_markers.py $(ECO_BUILD)/start_drc.rpt $$out/eco1_drc.rpt --nets $$out/marked.txt \
 				--wiring $$out/finish.log; then \
+			cp $(ECO_BUILD)/bind/eco1_cells.txt $$out/eco1_cells.txt; \
 			rm -f $(ECO_BUILD)/last; ln -s try$$try $(ECO_BUILD)/last; touch $@; exit 0; fi; \
 		cat $$out/reroute.txt $$out/marked.txt | grep -v '^#' | sort -u > $(ECO_BUILD)/reroute.txt; \
 	done; \
