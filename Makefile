@@ -102,6 +102,10 @@ script-test:
 	  --new tests/cases/eco/new.txt --cut tests/cases/eco/cut.txt --tapped tests/cases/eco/tapped.txt
 	! $(PYTHON) scripts/eco_splice.py tests/cases/eco/edited.def tests/cases/eco/scratch_unrouted.def build/eco_spliced.def \
 	  --new tests/cases/eco/new.txt --cut tests/cases/eco/cut.txt --tapped tests/cases/eco/tapped.txt
+	$(PYTHON) scripts/spef_without.py tests/cases/spef/small.spef tests/cases/spef/left.txt build/spef_case.spef build/spef_case_caps.txt
+	grep -qx 'left_net 2.5000' build/spef_case_caps.txt
+	test $$(grep -c '^\*D_NET \*1 ' build/spef_case.spef) -eq 1 && ! grep -q '^\*D_NET \*2 ' build/spef_case.spef
+	! $(PYTHON) scripts/spef_without.py tests/cases/spef/small.spef tests/cases/spef/absent.txt build/spef_case.spef build/spef_case_caps.txt
 
 # Netlist checks of the flow's last database: equivalence with the RTL and a shift through every chain
 netlist-checks:
@@ -233,7 +237,7 @@ revision-pair:
 # of the ECO's own paths, and sign-off's lock and frozen checks
 eco-revision-%: | build
 	$(MAKE) --no-print-directory eco1 REV=$* > build/eco1-$*.log 2>&1 || (tail -20 build/eco1-$*.log; false)
-	grep -E '^(eco1|markers|shut in)' build/eco1-$*.log
+	grep -E '^(eco1|markers|shut in)' build/eco1-$*.log || echo "eco1 $*: the ECO stage was up to date"
 	$(MAKE) --no-print-directory eco1-checks REV=$*
 	for corner in SS FF; do \
 	  ECO_DEF=build/eco1/$*/srv6_gateway-eco1.def ECO_SPEF=build/eco1/$*/srv6_gateway-eco1.spef ECO_CORNER=$$corner \
