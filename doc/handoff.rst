@@ -370,17 +370,18 @@ release 1.0's: no cell is added, removed, moved or resized, and the pins, outlin
 are the same. The masks that change are M1 to M7 and V1 to V6. M8, M9, V7 and V8 (the supply grid)
 do not change.
 
-In each revision 121 spare cells become the correction cone, 25 to 34 a lane, and about 245 nets
-are routed anew: the cone's own nets, the window and old decode nets that it reconnects, and the
-tie nets of the groups whose cells it takes. The old decode outputs that fed the stage 1 registers
-run on M4 to M7 across the lane, and both their ends change, so their wires are removed and routed
-anew, and with them every signal layer changes. ``make eco1-views REV=...`` writes the ECO's
-hand-off views, with the same file names, under ``build/views/REV-eco1``; its pins are held to the
-frozen pin table.
+In the base revision 141 spare cells become the correction cone and its buffers (33 to 39 a lane)
+and 270 nets are routed anew; in the final revision 117 cells (22 to 40 a lane) and 240 nets: the
+cone's own nets, the window and old decode nets that it reconnects, and the tie nets of the groups
+whose cells it takes. The old decode outputs that fed the stage 1 registers run on M4 to M7 across
+the lane, and both their ends change, so their wires are removed and routed anew, and with them
+every signal layer changes. ``make eco1-views REV=...`` writes the ECO's hand-off views, with the
+same file names, under ``build/views/REV-eco1``; its pins are held to the frozen pin table.
 
-ECO 1 is not signed off: setup at SS misses by 41.9 ps (base) and 49.1 ps (final) on the ECO's
-paths into the stage 1 registers (record *ECO 1: MPLS unicast from spare cells, on both
-revisions*), so its views are not for the chip's sign-off yet.
+ECO 1 is not signed off: setup at SS misses on the base revision by 7.6 ps in sign-off (15.2 ps by
+the ECO path script) on lane 1's malformed flag, and the final revision's ECO, which meets setup in
+sign-off, has no row in the sign-off record yet (record *ECO 1: MPLS unicast from spare cells, on
+both revisions*). Its views are not for the chip's sign-off yet.
 
 Hand-off views
 ==============

@@ -283,3 +283,23 @@ make target; from run 7 on every layout is built at four threads, whichever targ
      - 0 added
      - 16,045 (cells unchanged)
      - ECO 1 (the flow's extracted timing, at commit 1f6889f)
+   * - ECO 1, timing-driven
+     - base
+     - metal-only ECO routed, GDS; setup open on one register
+     - -17.8
+     - -21.7
+     - +8.3
+     - not global routed
+     - 0 added
+     - 15,116 (cells unchanged)
+     - ECO 1 (the flow's extracted timing, at commit ff6e217)
+   * - ECO 1, timing-driven
+     - final
+     - metal-only ECO routed, GDS; sign-off 29 passed, record open
+     - -6.6
+     - -6.6
+     - +8.9
+     - not global routed
+     - 0 added
+     - 16,045 (cells unchanged)
+     - ECO 1 (the flow's extracted timing, at commit ff6e217)
