@@ -27,7 +27,11 @@ ECO_PASSES = 8
 ECO_CANDIDATES = 12
 # A cone net with a load further from its driver (um) is tried with a spare buffer
 ECO_BUFFER_REACH = 25
-ECO_ENV = ECO_BUFFER_REACH=$(ECO_BUFFER_REACH) ECO_WIRE_FF_UM=$(ECO_WIRE_FF_UM) ECO_WIRE_KOHM_UM=$(ECO_WIRE_KOHM_UM) ECO_WIRE_RC_WEIGHT=$(ECO_WIRE_RC_WEIGHT) ECO_SLACK_GOAL=$(ECO_SLACK_GOAL) \
+# A lane whose best binding is short of this slack (ps) also tries a correction pushed onto a net
+# inside the old decode, at most this many of the nets that serve, those that cover most outputs first
+ECO_PUSH_BELOW = 10
+ECO_PUSH_TRIES = 8
+ECO_ENV = ECO_BUFFER_REACH=$(ECO_BUFFER_REACH) ECO_PUSH_BELOW=$(ECO_PUSH_BELOW) ECO_PUSH_TRIES=$(ECO_PUSH_TRIES) ECO_WIRE_FF_UM=$(ECO_WIRE_FF_UM) ECO_WIRE_KOHM_UM=$(ECO_WIRE_KOHM_UM) ECO_WIRE_RC_WEIGHT=$(ECO_WIRE_RC_WEIGHT) ECO_SLACK_GOAL=$(ECO_SLACK_GOAL) \
 	ECO_PASSES=$(ECO_PASSES) ECO_CANDIDATES=$(ECO_CANDIDATES) ECO_SDC=constraints/func.sdc ECO_START_SPEF=$(ORFS_RESULTS)/6_final.spef \
 	PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_RULES_LEF=flow/route_rules.lef ECO_THREADS=$(ECO_THREADS) \
 	ECO_RULES_TCL=tools/eco_rules.tcl ECO_WIRING_TCL=tools/eco_wiring.tcl
