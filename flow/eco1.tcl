@@ -3,7 +3,9 @@
 # cells' masters, corrects its outputs ahead of the stage 1 registers. The binding is timing driven:
 # the static timer at SS reads release 1.0's parasitics for the nets that the ECO leaves alone and a
 # wire load from the pins' places for those that it changes, and each gate of the cone moves between
-# free spares of its master while the lane's slack improves. No cell is added, removed, moved or
+# free spares of its master while the lane's slack improves. Where a lane stays short, one correction
+# gate may instead sit on a net inside the old decode that reaches several changed outputs (a push),
+# found by simulating the old decode over the window bits. No cell is added, removed, moved or
 # resized. flow/eco1_route.tcl then routes the nets whose pins changed.
 
 set block [ord::get_db_block]
@@ -199,6 +201,224 @@ foreach lane $lanes {
   dict set window "version_n\[1\]" [[[dict get $registers $lane window7] findITerm QN] getNet]
   dict set lane_data $lane window $window
   dict for {name net} $window { dict set modelled [$net getId] $net }
+}
+
+# The cone's last gate of each output, and the gate that drives each cone net
+set cone_final {}
+set cone_driver {}
+foreach name $order {
+  set gate [dict get $gates $name]
+  set out_net [dict get $gate pins [output_pin [dict get $gate master]]]
+  dict set cone_driver $out_net $name
+  if {[dict exists $outputs $out_net]} { dict set cone_final $out_net $name }
+}
+if {[lsort [dict keys $cone_final]] ne [lsort [dict keys $outputs]]} { error "eco1: the cone lacks a last gate for some outputs" }
+
+# The form 'push': one correction gate on a net inside the old decode, in place of the corrections of
+# all the changed outputs that the net reaches, so that the old decode's own path to those registers
+# keeps its gates. Which nets serve is found by simulation. Each net of the old decode is a function
+# of the 18 window bits, held as an integer of 2^18 bits whose bit j is the net's value for input
+# combination j; the patched values are the cone's outputs with the old outputs as its inputs. A net N
+# serves for the correction of output P, N' = P's last cone gate with N in place of the old output,
+# where every stage 1 register that N reaches then equals the cone's output for it, if the output
+# changes, or its own old value, if not.
+set sim_width [expr {1 << 18}]
+set sim_mask [expr {(1 << $sim_width) - 1}]
+# Bit j of the result is bit k of j
+proc sim_pattern {k} {
+  global sim_width
+  set half [expr {1 << $k}]
+  set value [expr {((1 << $half) - 1) << $half}]
+  for {set length [expr {2 * $half}]} {$length < $sim_width} {set length [expr {2 * $length}]} {
+    set value [expr {$value | ($value << $length)}]
+  }
+  return $value
+}
+# A cell's output function from its Liberty, as a Tcl expression on in(PIN)
+set cell_functions {}
+proc cell_function {master} {
+  global cell_functions
+  if {[dict exists $cell_functions $master]} { return [dict get $cell_functions $master] }
+  set result ""
+  foreach port [get_lib_pins -quiet "*/$master/*"] {
+    if {[get_property $port direction] ne "output"} continue
+    set text [get_property $port function]
+    if {$result ne "" || $text eq "" || [regexp {[^A-Za-z0-9_!*+() ]} $text]} { set result ""; break }
+    set result [list [get_property $port name] [string map {! ~ * & + |} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {$in(&)}]]]
+  }
+  dict set cell_functions $master $result
+  return $result
+}
+proc sim_gate {master values} {
+  set function [lindex [cell_function $master] 1]
+  if {$function eq ""} { error "eco1: no single-output Boolean function for $master" }
+  array set in $values
+  return [expr "($function) & \$::sim_mask"]
+}
+# A design net's old value, from the window bits through the old decode's gates
+proc sim_net {net} {
+  global sim_values
+  set id [$net getId]
+  if {[dict exists $sim_values $id]} { return [dict get $sim_values $id] }
+  set source [driver $net]
+  if {$source eq "" || [sequential [$source getInst]]} { error "eco1: [plain [$net getName]] is no function of the window bits" }
+  set inst [$source getInst]
+  set values {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[$iterm getNet] eq "NULL"} { error "eco1: [plain [$inst getName]] has an open input" }
+    dict set values [[$iterm getMTerm] getName] [sim_net [$iterm getNet]]
+  }
+  set value [sim_gate [[$inst getMaster] getName] $values]
+  dict set sim_values $id $value
+  return $value
+}
+# A cone gate's output from the values of its input nets
+proc sim_cone_gate {name values} {
+  global gates
+  set gate [dict get $gates $name]
+  set master [dict get $gate master]
+  set out [output_pin $master]
+  set inputs {}
+  dict for {pin net} [dict get $gate pins] {
+    if {$pin eq $out} continue
+    dict set inputs $pin [expr {$net eq "1'b0" ? 0 : [dict get $values $net]}]
+  }
+  return [sim_gate $master $inputs]
+}
+
+# The pushes that serve in one lane: {net port covered registers}, the most outputs covered first
+proc push_candidates {lane} {
+  global lane_data outputs registers sim_values sim_mask order gates cone_final
+  set window [dict get $lane_data $lane window]
+  set old [dict get $lane_data $lane old]
+  set sim_values {}
+  set values {}
+  set k 0
+  set window_ids {}
+  dict for {name net} $window {
+    set pattern [sim_pattern $k]
+    incr k
+    dict set sim_values [$net getId] $pattern
+    dict set values $name $pattern
+    dict set window_ids [$net getId] 1
+  }
+  dict for {port info} $old {
+    dict set values old_${port}_n [expr {~[sim_net [dict get $info net]] & $sim_mask}]
+  }
+  foreach name $order {
+    set gate [dict get $gates $name]
+    dict set values [dict get $gate pins [output_pin [dict get $gate master]]] [sim_cone_gate $name $values]
+  }
+  set register_port {}
+  dict for {port register} $outputs { dict set register_port [[dict get $registers $lane $register] getName] $port }
+  # The nets of the old decode, from the old outputs down to the window bits
+  set inside {}
+  set work [lmap info [dict values $old] { dict get $info net }]
+  while {[llength $work] > 0} {
+    set work [lassign $work net]
+    if {[dict exists $inside [$net getId]] || [dict exists $window_ids [$net getId]]} continue
+    dict set inside [$net getId] $net
+    foreach iterm [[[driver $net] getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend work [$iterm getNet] }
+    }
+  }
+  set found {}
+  set seen {}
+  foreach id [lsort -integer [dict keys $inside]] {
+    set net [dict get $inside $id]
+    foreach port [dict keys $outputs] {
+      set final [dict get $gates [dict get $cone_final $port]]
+      # Two outputs whose last cone gates are of one master on one other input correct alike
+      set key [list $id [dict get $final master] [lsort [lmap {pin other} [dict get $final pins] { expr {$pin eq "Y" || $other eq "old_${port}_n" ? [continue] : $other} }]]]
+      if {[dict exists $seen $key]} continue
+      dict set seen $key 1
+      set trial $values
+      dict set trial old_${port}_n [expr {~[sim_net $net] & $sim_mask}]
+      set changed [dict create $id [sim_cone_gate [dict get $cone_final $port] $trial]]
+      # The net's fan-out to the registers, evaluated again until nothing changes
+      set fanout {}
+      set reached {}
+      set valid 1
+      set work [list $net]
+      while {$valid && [llength $work] > 0} {
+        set work [lassign $work current]
+        foreach iterm [$current getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {[sequential $inst]} {
+            if {[[$iterm getMTerm] getName] ne "D"} { set valid 0; break }
+            dict set reached [$inst getName] $inst
+            continue
+          }
+          if {[dict exists $fanout [$inst getName]]} continue
+          dict set fanout [$inst getName] $inst
+          set source ""
+          foreach other [$inst getITerms] { if {[$other isOutputSignal]} { set source $other } }
+          if {$source eq "" || [$source getNet] eq "NULL"} { set valid 0; break }
+          lappend work [$source getNet]
+        }
+      }
+      if {!$valid || [dict size $fanout] > 40} continue
+      if {[catch {
+        for {set round 0} {$round <= [dict size $fanout]} {incr round} {
+          set moved 0
+          foreach inst [dict values $fanout] {
+            set inputs {}
+            set output ""
+            foreach iterm [$inst getITerms] {
+              if {[$iterm isOutputSignal]} { set output [$iterm getNet]; continue }
+              if {![$iterm isInputSignal]} continue
+              set input [$iterm getNet]
+              dict set inputs [[$iterm getMTerm] getName] \
+                [expr {[dict exists $changed [$input getId]] ? [dict get $changed [$input getId]] : [sim_net $input]}]
+            }
+            set value [sim_gate [[$inst getMaster] getName] $inputs]
+            if {![dict exists $changed [$output getId]] || [dict get $changed [$output getId]] != $value} {
+              dict set changed [$output getId] $value
+              set moved 1
+            }
+          }
+          if {!$moved} break
+        }
+      } message]} { continue }
+      set covered {}
+      set others {}
+      dict for {name inst} $reached {
+        set d_net [[$inst findITerm D] getNet]
+        set value [expr {[dict exists $changed [$d_net getId]] ? [dict get $changed [$d_net getId]] : [sim_net $d_net]}]
+        if {[dict exists $register_port $name]} {
+          set reached_port [dict get $register_port $name]
+          if {$value != [dict get $values $reached_port]} { set valid 0; break }
+          lappend covered $reached_port
+        } else {
+          if {$value != [sim_net $d_net]} { set valid 0; break }
+          lappend others $inst
+        }
+      }
+      if {!$valid || [llength $covered] == 0} continue
+      lappend found [list $net $port [lsort $covered] $others]
+    }
+  }
+  return [lsort -decreasing -command {apply {{a b} { expr {[llength [lindex $a 2]] - [llength [lindex $b 2]]} }}} $found]
+}
+
+set push_limit $::env(ECO_PUSH_TRIES)
+foreach lane $lanes {
+  set pushes [lrange [push_candidates $lane] 0 [expr {$push_limit - 1}]]
+  dict set lane_data $lane pushes $pushes
+  set added 0
+  foreach candidate $pushes {
+    set net [lindex $candidate 0]
+    set source [[driver $net] getInst]
+    puts "eco1: lane $lane may push at [plain [$net getName]] ([plain [$source getName]], [[$source getMaster] getName]) for [lindex $candidate 1], covering [join [lindex $candidate 2] {, }]"
+    set nets [list $net]
+    if {[string match INV* [[$source getMaster] getName]]} { lappend nets [[$source findITerm A] getNet] }
+    foreach one $nets {
+      if {![dict exists $modelled [$one getId]]} { dict set modelled [$one getId] $one; incr added }
+    }
+  }
+  puts "eco1: lane $lane has [llength $pushes] pushes to try, [expr {$added}] nets more modelled for them"
 }
 
 # The modelled nets' old pins and wire capacitance, and release 1.0's parasitics without them
@@ -454,6 +674,9 @@ set pool [concat {*}[dict values $spares]]
 set search_passes $::env(ECO_PASSES)
 set candidates $::env(ECO_CANDIDATES)
 
+# No push is under way
+set push {}
+
 # The lane with the least slack into its stage 1 registers in release 1.0 takes its spares first
 set margins {}
 foreach lane $lanes {
@@ -467,17 +690,6 @@ foreach lane $lanes {
 set lane_order [lmap entry [lsort -real -index 1 $margins] { lindex $entry 0 }]
 puts "eco1: lanes in the order [join $lane_order {, }], by release 1.0's slack into the stage 1 registers"
 
-# The cone's last gate of each output, and the gate that drives each cone net
-set cone_final {}
-set cone_driver {}
-foreach name $order {
-  set gate [dict get $gates $name]
-  set out_net [dict get $gate pins [output_pin [dict get $gate master]]]
-  dict set cone_driver $out_net $name
-  if {[dict exists $outputs $out_net]} { dict set cone_final $out_net $name }
-}
-if {[lsort [dict keys $cone_final]] ne [lsort [dict keys $outputs]]} { error "eco1: the cone lacks a last gate for some outputs" }
-
 # Two forms of a corrected output. In the form 'nor' the cone's own last gate, a NOR2 or NAND2, takes
 # the old output's complement: the input of the old decode's last gate where that is an inverter, a
 # spare NOR2 or NAND2 twin of a two-input OR or AND on that gate's inputs, or a spare inverter. In the
@@ -486,7 +698,7 @@ if {[lsort [dict keys $cone_final]] ne [lsort [dict keys $outputs]]} { error "ec
 # AO22(old, a) with the B pair left tied low. For its NAND2 the output is old | ~S: with S = NAND(a, b)
 # that is AO22(old, old, a, b), and with S = INV(a), AO22(old, old, a, a). Pin values are {c NAME} for
 # a net of the cone and {o NET} for a net of the design.
-proc ao22_pins {port} {
+proc ao22_pins {port {o ""} {y ""}} {
   global cone_final cone_driver gates old
   set final [dict get $gates [dict get $cone_final $port]]
   set kind [string range [dict get $final master] 0 3]
@@ -498,8 +710,8 @@ proc ao22_pins {port} {
   set source [dict get $gates [dict get $cone_driver $s]]
   set source_kind [string range [dict get $source master] 0 3]
   set inputs [lmap pin [lsort [dict keys [dict get $source pins]]] { expr {$pin eq "Y" ? [continue] : [dict get $source pins $pin]} }]
-  set o [list o [dict get $old $port net]]
-  set y [list c $port]
+  if {$o eq ""} { set o [list o [dict get $old $port net]] }
+  if {$y eq ""} { set y [list c $port] }
   if {$kind eq "NOR2" && $source_kind eq "NOR2"} {
     return [dict create A1 $o A2 [list c [lindex $inputs 0]] B1 $o B2 [list c [lindex $inputs 1]] Y $y]
   } elseif {$kind eq "NOR2" && $source_kind eq "INVx"} {
@@ -538,15 +750,45 @@ proc merge_pins {port} {
   return [list [dict create A1 [list o $a] A2 $s_n B1 [list o $b] B2 $s_n Y [list c $port]] $inverter]
 }
 
+# The gate of a push at net N for output P: in the form 'ao22' an AO22 as for P's old output, with N's
+# old driver on a new net in place of that output; in the form 'nor' P's last cone gate on the
+# complement, where N's driver is an inverter. The gate drives N.
+proc push_pins {push pre} {
+  global cone_final gates
+  set port [dict get $push port]
+  set y [list o [dict get $push net]]
+  if {[dict get $push variant] eq "ao22"} { return [ao22_pins $port [list o $pre] $y] }
+  set pins {}
+  dict for {pin net} [dict get $gates [dict get $cone_final $port] pins] {
+    dict set pins $pin [expr {$pin eq "Y" ? $y : ($net eq "old_${port}_n" ? [list o [dict get $push complement]] : [list c $net])}]
+  }
+  return $pins
+}
+
 # A lane built in the given forms: its gates, the nets that they need, and the stage 1 registers on
 # the new outputs. Only the cone's gates that some chosen gate reads are kept.
 proc build_lane {lane forms} {
   global block gates order outputs registers lane_data cone_final cone_driver old window lgates nets lane_created \
     tapped_now lane_nets
+  set ::lane_forms $forms
   set old [dict get $lane_data $lane old]
   set window [dict get $lane_data $lane window]
   set specs {}
+  # A push: N's old driver moves to a new net, and the push gate drives N
+  set push_pre ""
+  if {[dict size $::push] > 0} {
+    set source [driver [dict get $::push net]]
+    set push_pre [odb::dbNet_create $block eco1_lane${lane}_push_pre]
+    $source disconnect
+    $source connect $push_pre
+    dict set ::push source $source
+    set pins [push_pins $::push $push_pre]
+    if {[llength $pins] == 0} { error "eco1: lane $lane has no gate for its push" }
+    dict set specs push_[dict get $::push port] [dict create master \
+      [expr {[dict get $::push variant] eq "ao22" ? "AO22x1_ASAP7_75t_R" : [dict get $gates [dict get $cone_final [dict get $::push port]] master]}] pins $pins]
+  }
   dict for {port form} $forms {
+    if {$form eq "pushed"} continue
     if {$form eq "ao22"} {
       dict set specs ao_$port [dict create master AO22x1_ASAP7_75t_R pins [ao22_pins $port]]
       continue
@@ -594,6 +836,7 @@ proc build_lane {lane forms} {
     if {[dict get $info kind] eq "input"} { dict set nets old_${port}_n [lindex [dict get $info inputs] 0] }
   }
   set lane_created {}
+  if {$push_pre ne ""} { lappend lane_created $push_pre }
   set lgates {}
   dict for {name spec} $specs {
     set pins {}
@@ -613,6 +856,7 @@ proc build_lane {lane forms} {
     dict set lgates $name [dict create master [dict get $spec master] pins $pins]
   }
   dict for {port register} $outputs {
+    if {[dict get $forms $port] eq "pushed"} continue
     set flop [dict get $registers $lane $register]
     [$flop findITerm D] disconnect
     [$flop findITerm D] connect [dict get $nets $port]
@@ -625,10 +869,25 @@ proc build_lane {lane forms} {
     foreach iterm [$net getITerms] { dict set old_set [$iterm getId] 1 }
     dict set tapped_now [$net getId] $old_set
   }
-  dict for {port info} $old { dict unset tapped_now [[dict get $info net] getId] }
+  # (an output that a push corrects keeps its old net and wire); a pushed net gets a new driver, and is
+  # routed anew as a whole, and the complement that a push in the form 'nor' reads is tapped
+  dict for {port info} $old {
+    if {[dict get $forms $port] ne "pushed"} { dict unset tapped_now [[dict get $info net] getId] }
+  }
+  if {[dict size $::push] > 0} {
+    dict unset tapped_now [[dict get $::push net] getId]
+    if {[dict get $::push variant] eq "nor"} {
+      set complement [dict get $::push complement]
+      set old_set {}
+      foreach iterm [$complement getITerms] { dict set old_set [$iterm getId] 1 }
+      dict set tapped_now [$complement getId] $old_set
+    }
+  }
   set lane_nets {}
   dict for {name gate} $lgates { dict for {pin net} [dict get $gate pins] { dict set lane_nets [$net getId] $net } }
-  dict for {port info} $old { dict set lane_nets [[dict get $info net] getId] [dict get $info net] }
+  dict for {port info} $old {
+    if {[dict get $forms $port] ne "pushed"} { dict set lane_nets [[dict get $info net] getId] [dict get $info net] }
+  }
 }
 
 proc centre_of {points} {
@@ -644,12 +903,12 @@ proc first_binding {lane} {
   set place {}
   set at_spare {}
   set assigned {}
-  set port_nets [lmap port [dict keys $outputs] { dict get $nets $port }]
+  set port_nets [lmap port [dict keys $outputs] { expr {[dict exists $nets $port] ? [dict get $nets $port] : [continue]} }]
   set lorder {}
   foreach name [dict keys $lgates] {
     if {[lsearch -exact $port_nets [dict get $lgates $name pins Y]] >= 0} { lappend lorder $name }
   }
-  foreach name [dict keys $lgates] { if {[regexp {^(twin|inv)_} $name]} { lappend lorder $name } }
+  foreach name [dict keys $lgates] { if {[regexp {^(twin|inv|push)_} $name]} { lappend lorder $name } }
   foreach name [dict keys $lgates] { if {[lsearch -exact $lorder $name] < 0} { lappend lorder $name } }
   foreach name $lorder {
     set gate [dict get $lgates $name]
@@ -657,9 +916,10 @@ proc first_binding {lane} {
     set out_net [dict get $gate pins Y]
     set points {}
     dict for {port register} $outputs {
-      if {[dict get $nets $port] eq $out_net} { lappend points [location [dict get $registers $lane $register]] }
+      if {[dict exists $nets $port] && [dict get $nets $port] eq $out_net} { lappend points [location [dict get $registers $lane $register]] }
     }
     if {[regexp {^(twin|inv)_(.*)$} $name -> what port]} { lappend points [location [dict get $old $port last]] }
+    if {[string match push_* $name]} { lappend points [location [[dict get $::push source] getInst]] }
     if {[llength $points] == 0} {
       foreach other [dict keys $assigned] {
         dict for {pin net} [dict get $lgates $other pins] {
@@ -788,6 +1048,7 @@ proc set_watch {lane} {
   global watch outputs registers lane_nets at_spare
   set watch {}
   dict for {port register} $outputs { lappend watch [sta_pin [[dict get $registers $lane $register] findITerm D]] }
+  if {[dict size $::push] > 0} { foreach flop [dict get $::push others] { lappend watch [sta_pin [$flop findITerm D]] } }
   foreach net [dict values $lane_nets] {
     set source [driver $net]
     if {$source ne "" && ![dict exists $at_spare [[$source getInst] getName]]} { lappend watch [sta_pin $source] }
@@ -810,15 +1071,25 @@ proc run_lane {lane forms} {
   set_watch $lane
   set cost [search_lane $search_passes $cost]
   if {[info exists ::env(ECO_DEBUG)]} { puts "eco1: profile [array get ::profile]"; array unset ::profile }
-  puts [format "eco1: lane %d in forms %s: worst slack at SS %.1f ps with the first spares, %.1f ps after the search" \
-    $lane [join [lmap {port form} $forms { set form }] /] [lindex $start 0] [lindex $cost 0]]
+  puts [format "eco1: lane %d in forms %s%s: worst slack at SS %.1f ps with the first spares, %.1f ps after the search" \
+    $lane [join [lmap {port form} $forms { set form }] /] [push_text] [lindex $start 0] [lindex $cost 0]]
   return $cost
+}
+
+proc push_text {} {
+  if {[dict size $::push] == 0} { return "" }
+  return " with a push at [plain [[dict get $::push net] getName]] ([dict get $::push variant], for [dict get $::push port])"
 }
 
 # Back to the start: the spares as placed, the registers on the old outputs, no lane nets
 proc undo_lane {lane saved_used} {
   global first_spare outputs registers old lane_created lane_nets old_caps wire_of used
   dict for {name spare} $first_spare { give_back $spare }
+  if {[dict size $::push] > 0} {
+    set source [dict get $::push source]
+    $source disconnect
+    $source connect [dict get $::push net]
+  }
   dict for {port register} $outputs {
     set flop [dict get $registers $lane $register]
     [$flop findITerm D] disconnect
@@ -877,8 +1148,13 @@ proc finish_lane {lane} {
       {*}[lmap value [concat [location $spare] $target] { expr {$value / $unit} }] [expr {[distance [location $spare] $target] / $unit}]]
   }
   dict for {port info} $old {
+    if {[dict get $::lane_forms $port] eq "pushed"} continue
     lappend changed_nets [dict get $info net]
     lappend cut_nets [dict get $info net]
+  }
+  if {[dict size $::push] > 0} {
+    lappend changed_nets [dict get $::push net]
+    lappend cut_nets [dict get $::push net]
   }
   foreach spare [dict values $assigned] {
     foreach iterm [$spare getITerms] {
@@ -935,9 +1211,39 @@ foreach lane $lane_order {
       undo_lane $lane $saved_used
     }
   }
-  puts "eco1: lane $lane takes the forms [join [lmap {port form} $best { set form }] /]"
+  # A lane still short of ECO_PUSH_BELOW ps also tries its pushes, in the forms 'ao22' and, where the
+  # pushed net's driver is an inverter, 'nor'; the outputs that a push covers lose their own
+  # correction, and the others keep the best forms so far
+  set best_push {}
+  if {[lindex $best_cost 0] < $::env(ECO_PUSH_BELOW)} {
+    foreach candidate [dict get $lane_data $lane pushes] {
+      lassign $candidate net port covered others
+      set source [[driver $net] getInst]
+      set variants {}
+      if {[llength [ao22_pins $port]] > 0} { lappend variants [dict create variant ao22] }
+      if {[string match INV* [[$source getMaster] getName]]} {
+        lappend variants [dict create variant nor complement [[$source findITerm A] getNet]]
+      }
+      foreach variant $variants {
+        set ::push [dict merge $variant [dict create net $net port $port others $others]]
+        set forms $best
+        foreach one $covered { dict set forms $one pushed }
+        set cost [run_lane $lane $forms]
+        if {[better $cost $best_cost]} {
+          set best $forms
+          set best_cost $cost
+          set best_push $::push
+        }
+        undo_lane $lane $saved_used
+        set ::push {}
+      }
+    }
+  }
+  set ::push $best_push
+  puts "eco1: lane $lane takes the forms [join [lmap {port form} $best { set form }] /][push_text]"
   run_lane $lane $best
   finish_lane $lane
+  set ::push {}
 }
 
 # New nets that no pin joins are removed
