@@ -31,7 +31,13 @@ ECO_BUFFER_REACH = 25
 # inside the old decode, at most this many of the nets that serve, those that cover most outputs first
 ECO_PUSH_BELOW = 10
 ECO_PUSH_TRIES = 8
-ECO_ENV = ECO_BUFFER_REACH=$(ECO_BUFFER_REACH) ECO_PUSH_BELOW=$(ECO_PUSH_BELOW) ECO_PUSH_TRIES=$(ECO_PUSH_TRIES) ECO_WIRE_FF_UM=$(ECO_WIRE_FF_UM) ECO_WIRE_KOHM_UM=$(ECO_WIRE_KOHM_UM) ECO_WIRE_RC_WEIGHT=$(ECO_WIRE_RC_WEIGHT) ECO_SLACK_GOAL=$(ECO_SLACK_GOAL) \
+# The slew (ps) past which a driver of a changed net counts against the lane: the Liberty's default
+# max transition at SS, 320 ps, over 1.16, the ratio of routed to estimated slew at the driver of the
+# net that broke it. The lumped load leaves out the wire's resistance on a tapped net's new branch,
+# and the routed branch is longer than its estimate: base lane 3's window bit 6 was held at 287 ps by
+# a limit of 300 ps and read 332 ps after routing (commit bfb302b with that limit).
+ECO_MAX_SLEW = 275
+ECO_ENV = ECO_BUFFER_REACH=$(ECO_BUFFER_REACH) ECO_PUSH_BELOW=$(ECO_PUSH_BELOW) ECO_PUSH_TRIES=$(ECO_PUSH_TRIES) ECO_MAX_SLEW=$(ECO_MAX_SLEW) ECO_WIRE_FF_UM=$(ECO_WIRE_FF_UM) ECO_WIRE_KOHM_UM=$(ECO_WIRE_KOHM_UM) ECO_WIRE_RC_WEIGHT=$(ECO_WIRE_RC_WEIGHT) ECO_SLACK_GOAL=$(ECO_SLACK_GOAL) \
 	ECO_PASSES=$(ECO_PASSES) ECO_CANDIDATES=$(ECO_CANDIDATES) ECO_SDC=constraints/func.sdc ECO_START_SPEF=$(ORFS_RESULTS)/6_final.spef \
 	PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_RULES_LEF=flow/route_rules.lef ECO_THREADS=$(ECO_THREADS) \
 	ECO_RULES_TCL=tools/eco_rules.tcl ECO_WIRING_TCL=tools/eco_wiring.tcl
