@@ -44,6 +44,7 @@ script-test:
 	grep -q '^FAIL  outline' build/check_outline_bad.log
 	! $(PYTHON) scripts/check_route.py base tests/cases/route_check/route_markers.json tests/cases/route_check/final_negative.json tests/cases/flow_slack/empty_pending
 	! $(PYTHON) scripts/check_route.py base tests/cases/route_check/route_clean.json tests/cases/route_check/final_no_hold.json tests/cases/flow_slack/empty_pending
+	! $(PYTHON) scripts/check_route.py base tests/cases/route_check/route_clean.json tests/cases/route_check/final_slew.json tests/cases/flow_slack/empty_pending
 	$(PYTHON) scripts/check_route.py base tests/cases/route_check/route_two.json tests/cases/route_check/final_met.json tests/cases/flow_slack/empty_pending \
 	  --violations tests/cases/route_check/edge_markers.rpt
 	! $(PYTHON) scripts/check_route.py base tests/cases/route_check/route_two.json tests/cases/route_check/final_met.json tests/cases/flow_slack/empty_pending \

@@ -559,8 +559,11 @@ proc update_net {net} {
 
 proc sta_pin {iterm} { return [get_pins "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] }
 array set profile {evaluations 0 timing_us 0 update_us 0}
+# A lane's cost: its worst slack (up to the goal), the sum of its slack short of the goal, and its
+# wire. A driver of a lane net whose slew passes ECO_MAX_SLEW counts as a slack of minus the excess, so
+# that the search keeps the nets within the Liberty's transition limit.
 proc lane_cost {} {
-  global watch slack_goal wire_of
+  global watch slew_watch slack_goal wire_of
   incr ::profile(evaluations)
   set began [clock microseconds]
   set worst $slack_goal
@@ -569,6 +572,13 @@ proc lane_cost {} {
     set slack [get_property $pin slack_max]
     if {$slack < $worst} { set worst $slack }
     if {$slack < $slack_goal} { set short [expr {$short + $slack - $slack_goal}] }
+  }
+  foreach pin $slew_watch {
+    set excess [expr {[get_property $pin slew_max] - $::env(ECO_MAX_SLEW)}]
+    if {$excess > 0} {
+      if {-$excess < $worst} { set worst [expr {-$excess}] }
+      set short [expr {$short - $excess}]
+    }
   }
   incr ::profile(timing_us) [expr {[clock microseconds] - $began}]
   return [list $worst $short [tcl::mathop::+ 0 {*}[dict values $wire_of]]]
@@ -676,6 +686,7 @@ set candidates $::env(ECO_CANDIDATES)
 
 # No push is under way
 set push {}
+set slew_watch {}
 
 # The lane with the least slack into its stage 1 registers in release 1.0 takes its spares first
 set margins {}
@@ -1043,10 +1054,17 @@ proc add_buffers {cost} {
   return $cost
 }
 
-# The watched pins: the stage 1 registers, the drivers of the window bits and of the old nets
+# The watched pins: the stage 1 registers, the drivers of the window bits and of the old nets, and
+# for the slew every driver of a lane net
 proc set_watch {lane} {
-  global watch outputs registers lane_nets at_spare
+  global watch slew_watch outputs registers lane_nets at_spare
   set watch {}
+  set slew_watch {}
+  foreach net [dict values $lane_nets] {
+    set source [driver $net]
+    if {$source ne ""} { lappend slew_watch [sta_pin $source] }
+  }
+  set slew_watch [lsort -unique $slew_watch]
   dict for {port register} $outputs { lappend watch [sta_pin [[dict get $registers $lane $register] findITerm D]] }
   if {[dict size $::push] > 0} { foreach flop [dict get $::push others] { lappend watch [sta_pin [$flop findITerm D]] } }
   foreach net [dict values $lane_nets] {
@@ -1141,7 +1159,10 @@ proc finish_lane {lane} {
   foreach net [dict values $lane_nets] { update_net $net }
   set cost [lane_cost]
   if {[info exists ::env(ECO_DEBUG)]} { report_checks -through $::watch -fields {cap slew} -digits 1 }
-  puts [format "eco1: lane %d bound, worst slack at SS %.1f ps, %d spare cells" $lane [lindex $cost 0] [dict size $assigned]]
+  set slew 0
+  foreach pin $::slew_watch { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+  puts [format "eco1: lane %d bound, worst slack at SS %.1f ps, largest slew of its drivers %.1f ps, %d spare cells" \
+    $lane [lindex $cost 0] $slew [dict size $assigned]]
   dict for {name spare} $assigned {
     set target [dict get $lgates $name target]
     puts $report [format "%d %s %s %s %.3f %.3f %.3f %.3f %.2f" $lane $name [dict get $lgates $name master] [$spare getName] \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Fail on router DRC markers or negative routed slack of a revision that signoff/pending doesn't list.
+"""Fail on router DRC markers, negative routed slack or pins past their slew limit in the flow's final
+report, of a revision that signoff/pending doesn't list.
 
     check_route.py REVISION ROUTE_METRICS FINAL_METRICS PENDING [--violations REPORT]
 
@@ -100,6 +101,7 @@ def main():
         (f"route_drc_{revision}", "router DRC markers", route, name, lambda v: v == 0),
         (f"routed_setup_{revision}", "setup WNS (ps)", final, "finish__timing__setup__ws", lambda v: v >= 0),
         (f"routed_hold_{revision}", "hold WNS (ps)", final, "finish__timing__hold__ws", lambda v: v >= 0),
+        (f"routed_slew_{revision}", "pins past their max slew", final, "finish__timing__drv__max_slew", lambda v: v == 0),
     ]
     for key, label, metrics, metric, good in figures:
         if metric not in metrics:
