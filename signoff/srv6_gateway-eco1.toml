@@ -105,3 +105,20 @@ max = 300
 name = "eco1_mpls_undone"
 build = "patch -s -p2 -d build < tests/cases/faults/eco1_mpls_undone.patch"
 fails = "bench:run/test=mpls"
+
+# Committed hand-off views of the ECO, held to the ones just built (make eco1-views)
+[[rebuilt]]
+committed = "views/$variant-eco1/srv6_gateway.lef"
+built = "build/views/$variant-eco1/srv6_gateway.lef"
+
+[[rebuilt]]
+committed = "views/$variant-eco1/srv6_gateway.func.sdc"
+built = "build/views/$variant-eco1/srv6_gateway.func.sdc"
+
+[[rebuilt]]
+committed = "views/$variant-eco1/srv6_gateway.shift.sdc"
+built = "build/views/$variant-eco1/srv6_gateway.shift.sdc"
+
+[[rebuilt]]
+committed = "views/$variant-eco1/srv6_gateway.pins.txt"
+built = "build/views/$variant-eco1/srv6_gateway.pins.txt"
