@@ -370,18 +370,21 @@ release 1.0's: no cell is added, removed, moved or resized, and the pins, outlin
 are the same. The masks that change are M1 to M7 and V1 to V6. M8, M9, V7 and V8 (the supply grid)
 do not change.
 
-In the base revision 141 spare cells become the correction cone and its buffers (33 to 39 a lane)
-and 270 nets are routed anew; in the final revision 117 cells (22 to 40 a lane) and 240 nets: the
+In the base revision 112 spare cells become the correction cone and its buffers (18 to 36 a lane)
+and 230 nets are routed anew; in the final revision 105 cells (22 to 36 a lane) and 223 nets: the
 cone's own nets, the window and old decode nets that it reconnects, and the tie nets of the groups
-whose cells it takes. The old decode outputs that fed the stage 1 registers run on M4 to M7 across
-the lane, and both their ends change, so their wires are removed and routed anew, and with them
-every signal layer changes. ``make eco1-views REV=...`` writes the ECO's hand-off views, with the
-same file names, under ``build/views/REV-eco1``; its pins are held to the frozen pin table.
+whose cells it takes. In lanes 1 and 2 of the base revision one AO22 on the output of the old
+decode's OA21 corrects Next Header bits 1 and 4 and the malformed flag together, and those three
+registers keep their old inputs. The old decode outputs that fed the other stage 1 registers run on
+M4 to M7 across the lane, and both their ends change, so their wires are removed and routed anew,
+and with them every signal layer changes. ``make eco1-views REV=...`` writes the ECO's hand-off
+views, with the same file names, under ``build/views/REV-eco1``; its pins are held to the frozen pin
+table.
 
-ECO 1 is not signed off: setup at SS misses on the base revision by 7.6 ps in sign-off (15.2 ps by
-the ECO path script) on lane 1's malformed flag, and the final revision's ECO, which meets setup in
-sign-off, has no row in the sign-off record yet (record *ECO 1: MPLS unicast from spare cells, on
-both revisions*). Its views are not for the chip's sign-off yet.
+ECO 1 passes sign-off on both revisions in whole runs at commit c761e39 (record *ECO 1: MPLS unicast
+from spare cells, on both revisions*), and its small views are committed under ``views/REV-eco1``.
+Release 1.1's release run from a clean checkout is not made yet, so its views are not yet for the
+chip's sign-off.
 
 Hand-off views
 ==============

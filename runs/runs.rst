@@ -303,3 +303,23 @@ make target; from run 7 on every layout is built at four threads, whichever targ
      - 0 added
      - 16,045 (cells unchanged)
      - ECO 1 (the flow's extracted timing, at commit ff6e217)
+   * - ECO 1, push and slew term
+     - base
+     - metal-only ECO routed, GDS; SIGNOFF PASS (whole run, record)
+     - +13.1
+     - 0
+     - +8.3
+     - not global routed
+     - 0 added
+     - 15,116 (cells unchanged)
+     - ECO 1 (the flow's extracted timing, at commit c761e39)
+   * - ECO 1, push and slew term
+     - final
+     - metal-only ECO routed, GDS; SIGNOFF PASS (whole run, record); flow report listed
+     - -9.3
+     - -18.1
+     - +9.0
+     - not global routed
+     - 0 added
+     - 16,045 (cells unchanged)
+     - ECO 1 (the flow's extracted timing, at commit c761e39)
