@@ -379,6 +379,7 @@ What is not done
   The rows are in ``runs/signoff.csv`` (commit e49020f); excerpts in ``runs/eco1-signoff.txt``.
 - The release run of 1.1 (a clean checkout, ``make`` and ``make signoff`` with all four
   configurations) is not made yet. Sign-off's ``rebuilt`` check of the ECO's committed views was
-  added after the record run and has not run.
+  added after the record run; ``--only rebuilt`` passed 4 of 4 items on each revision at commit
+  47178fd, and no whole run has included it yet.
 - The earlier whole run of ``srv6_gateway-base-eco1`` (commit 1f6889f) read -31.5 ps in sign-off
   where the flow read -41.9.
