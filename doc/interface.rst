@@ -143,7 +143,9 @@ APB
 ===
 
 The port is APB3 on ``apb_clk``. Every transfer crosses into the core domain, so ``apb_pready``
-stays low for several ``apb_clk`` cycles of the access phase (typically 3 to 4 in func mode).
+stays low for 3 or 4 ``apb_clk`` cycles of the access phase in func mode, and for one more when the
+transfer follows another at once. An access that the write interlock does not hold waits at most
+5 cycles in func mode and at most 17 in shift mode.
 ``apb_pslverr`` is set, with ``apb_prdata`` of 0, and nothing is changed, for:
 
 - an address that no row below maps, or a lane number of ``LANES`` or more,
@@ -243,7 +245,8 @@ word. A write of a word below the entry's last goes to the staging register, slo
 changes no table. A write of the last word (1 for 64-bit tables, 3 for the class map) commits
 ``{pwdata, staging slots}`` to the entry in one SRAM write. There is one staging register for the
 whole block, so its slots hold whatever the last lower-word writes to any table left there. The
-staging register is cleared by the core reset and kept by a commit, dropped or not.
+staging register is cleared by the core reset, and kept by an APB reset and by a commit, dropped
+or not.
 
 Where requests meet
 ===================
@@ -254,7 +257,8 @@ Where requests meet
    * - case
      - outcome
    * - APB commit and a lookup of the same entry
-     - The lookup sees the whole old or the whole new entry. The order is free.
+     - The lookup sees the whole old or the whole new entry. The order is free. A header accepted
+       after the transfer has ended sees the new entry.
    * - Class-map or SID commit while a header of that lane has read the VNI map but not yet the class map and SID banks
      - The commit waits until that header has issued its reads, so the header sees the old entry.
        Later headers do not delay it.
@@ -264,14 +268,18 @@ Where requests meet
      - Served in the idle slots. VNI-map commits and all reads never wait for the interlock.
    * - APB access while the core domain is in reset
      - ``PSLVERR``, no effect, tables kept.
-   * - Core reset during a table commit
-     - ``PSLVERR``. The entry holds the whole old or the whole new word.
+   * - Core reset during a transfer
+     - ``PSLVERR``, or a normal end with the access made when the core half answered before the
+       reset reached it (up to 4 ``apb_clk`` cycles after ``core_rst_n`` falls). A table entry
+       holds the whole old or the whole new word, and the registers hold their reset values after
+       the reset.
    * - APB access in the first cycle after ``apb_rst_n`` rises
      - Served normally once the core half has dropped the acknowledge of an access that the reset
        cut off.
    * - ``apb_rst_n`` during a waiting commit
-     - The commit either completes before the core half sees the request fall, or is cancelled
-       and leaves the entry unchanged. The entry is never half written.
+     - The commit completes, or is dropped by the 64-cycle wait and counted in ``TIMEOUTS``,
+       before the core half sees the request fall. Otherwise it is cancelled, uncounted, and
+       leaves the entry unchanged. The entry is never half written.
    * - Access to lane ``LANES`` or beyond, or to table 9 to 15
      - ``PSLVERR``, no effect.
    * - Lower-word writes to two tables before one commit

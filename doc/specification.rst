@@ -424,7 +424,8 @@ writes a list that no VNI entry uses, then points the VNI entry at it.
 Write interlock
 ---------------
 
-A header reads the VNI map in cycle 1 and the class map and SID banks in cycle 3. Software that
+Every header, a VNI miss too, reads the VNI map in cycle 1 and the class map and SID banks in
+cycle 3. Software that
 repoints a VNI entry and then rewrites the old list or policy must not let a header that read
 the old VNI entry see the rewritten list. When a class-map or SID-bank commit reaches a lane,
 the lane marks the headers that have read the VNI map but not yet issued their class-map and SID
@@ -432,7 +433,9 @@ reads, and the commit waits until every marked header has issued them, also acro
 Headers accepted later do not delay it. At full rate this wait is at most two cycles.
 
 A frozen lane can hold a marked header for as long as the deparser stalls. The commit then waits
-at most 64 core cycles, after which it is dropped, counted in ``TIMEOUTS`` and the transfer ends with ``PSLVERR``. A
+at most 64 core cycles, counted from its arrival in the lane, 4 to 6 ``core_clk`` cycles after
+the APB half raises its request (at the end of the setup phase, or once the previous transfer's
+acknowledge has fallen). After that it is dropped, counted in ``TIMEOUTS`` and the transfer ends with ``PSLVERR``. A
 commit cancelled by an APB reset is not counted. The staging register keeps its words, so software can repeat the last write. Other lanes, the
 registers and VNI-map accesses are never held up by this wait.
 
@@ -449,7 +452,7 @@ Clocks and resets
    * - ``core_clk``
      - 741 ps
      - 10 ns
-     - lanes, tables, registers, counters, core half of the crossing
+     - lanes, tables, registers, counters, staging register, core half of the crossing
    * - ``apb_clk``
      - 5 ns
      - 10 ns
@@ -472,15 +475,16 @@ when the deparser holds ``hdr_out_tready`` low.
    * - reset
      - effect
    * - ``core_rst_n``
-     - Lanes empty, ``hdr_in_tready`` and ``hdr_out_tvalid`` low while in reset. Registers and
+     - Lanes empty, ``hdr_in_tready`` and ``hdr_out_tvalid`` low while in reset. A header whose
+       beat 0 has been transferred loses its beat 1. Registers and
        counters to their reset values, staging register cleared, core half of the crossing idle.
        Table contents are kept. APB transfers during the reset end with ``PSLVERR`` and touch
        nothing. After the reset the core half acts on a request only once it has seen the
        request low.
    * - ``apb_rst_n``
      - APB half of the crossing idle, request low. The core half cancels an access that is still
-       waiting when the synchronized request falls, so a held class-map or SID commit is
-       dropped. After the reset the APB half starts a new request only once the acknowledge is
+       waiting when the synchronized request falls, so a held class-map or SID commit that the
+       64-cycle wait has not yet dropped is cancelled. After the reset the APB half starts a new request only once the acknowledge is
        low. The core domain, its tables and its traffic are not affected.
 
 Minimum reset length. Each reset must stay low for at least 4 ``apb_clk`` cycles and at least 32
@@ -493,10 +497,12 @@ clocks run at 10 ns.
 
 An APB transfer that starts within 8 ``apb_clk`` cycles after ``core_rst_n`` rises may still end
 with ``PSLVERR`` and no effect, because the APB half sees the end of the core reset through a
-synchronizer (4 cycles were measured in func mode and 6 in shift mode). A table commit whose
-transfer is cut by a core reset ends with ``PSLVERR`` but may already have written the entry,
-because the reset clears the acknowledge on its way back. The entry is then either the old or
-the new one, never a mix. A header offered in the first cycle after ``core_rst_n`` rises is accepted once
+synchronizer (4 cycles were measured in func mode and 6 in shift mode). A transfer that is cut by a
+core reset ends with ``PSLVERR``, or ends normally with the access made when the core half
+answered before the reset reached it (up to 4 ``apb_clk`` cycles after ``core_rst_n`` falls). A
+transfer that ends with ``PSLVERR`` may already have written its entry, because the reset clears
+the acknowledge on its way back. A table entry is then either the old or the new one, never a
+mix, and the registers hold their reset values after the reset. A header offered in the first cycle after ``core_rst_n`` rises is accepted once
 ``hdr_in_tready`` rises, 3 to 5 cycles later.
 
 Test
@@ -508,7 +514,9 @@ stay out of the chains. There are eight chains a lane on ``core_clk`` (chains ``
 stitched by placement, with heads and tails on the west edge. No chain mixes clocks or ends on a
 synchronizer's first stage. The ASAP7 scan flop has only an inverted output, so a chain may
 invert. Clock gates take ``scan_en`` as their test enable. In func mode ``scan_en`` is 0. In
-shift mode both clocks run at 10 ns and ``scan_en`` is free.
+shift mode both clocks run at 10 ns and ``scan_en`` is free. With ``scan_en`` at 0 the block
+works at these clocks as in func mode. A scan shift can write the tables, so they are written
+again after a scan test.
 
 Timing budgets
 ==============
