@@ -18,7 +18,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export GDS_ALLOW_EMPTY = fakeram.*
-export SDC_FILE = $(FLOW_DIR)../constraints/func.sdc
+export SDC_FILE = $(FLOW_DIR)../constraints/release-1.0/func.sdc
 
 # The platform assigns its own list after this file, so the list is marked override. DFFHQx4 has no scan
 # twin, the HB delay cells stay barred until hold repair, and SDFH stays free for sizing after the swap.
@@ -72,8 +72,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)clock_tree.tcl
 export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
-export CONSTRAINTS_SDC = $(FLOW_DIR)../constraints/func.sdc
-export SHIFT_SDC = $(FLOW_DIR)../constraints/shift.sdc
+export CONSTRAINTS_SDC = $(FLOW_DIR)../constraints/release-1.0/func.sdc
+export SHIFT_SDC = $(FLOW_DIR)../constraints/release-1.0/shift.sdc
 export SETUP_SLACK_MARGIN = 10
 # Repair after the tree must not remove port buffers either, so its buffer removal is off.
 export SKIP_BUFFER_REMOVAL = 1
