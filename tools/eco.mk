@@ -117,11 +117,14 @@ $(ECO_BUILD)/route.done: $(ECO_ROUTE_INPUTS)
 # Extraction, netlist and GDS by the flow's last steps, on the ECO's database
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(ECO_FLOW) FLOW_VARIANT=$(REV) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ECO_THREADS) LAYOUT_STAGE=late
-$(ECO_BUILD)/final.done: $(ECO_BUILD)/route.done
+# The flow's last steps time the ECO with the project's constraints, written out by laypnr on its database.
+$(ECO_BUILD)/final.done: $(ECO_BUILD)/route.done flow/eco1_constraints.tcl constraints/func.sdc constraints/interfaces.sdc
 	rm -rf $(ECO_FLOW)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BUILD)/last/eco1.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	ECO_DB=$(ECO_BUILD)/last/eco1.odb ECO_SDC_OUT=$(ECO_RESULTS)/5_route.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		laypnr -exit -no_init flow/eco1_constraints.tcl > $(ECO_BUILD)/constraints.log 2>&1 || (tail -20 $(ECO_BUILD)/constraints.log; false)
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	: > $(ECO_BUILD)/final.log
 	for step in do-6_final.sdc do-6_report do-gds; do \
 		$(ECO_ORFS) $$step >> $(ECO_BUILD)/final.log 2>&1 || { tail -20 $(ECO_BUILD)/final.log; exit 1; }; \

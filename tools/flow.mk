@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) FLOW_VARIANT=$(REV) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES)
 
 RTL_FILES = $(addprefix $(SOURCE_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
-SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
+SDC_FILES = $(addprefix constraints/release-1.0/,func.sdc shift.sdc interfaces.sdc)
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
 FLOORPLAN_INPUTS = flow/config.mk flow/columns.tcl flow/macros.tcl flow/tracks.tcl flow/pins.tcl flow/spares.tcl flow/blockages.tcl flow/post_pdn.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
@@ -62,7 +62,7 @@ $(FLOW_BUILD)/synth.done: $(FLOW_BUILD)/synth.sum
 		> $(FLOW_BUILD)/synth/gatesyn.log 2>&1 || (tail -20 $(FLOW_BUILD)/synth/gatesyn.log; false)
 	grep -E 'FLOW-04[0-2]' $(FLOW_BUILD)/synth/gatesyn.log
 	cp $(FLOW_BUILD)/synth/srv6_gateway.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp constraints/release-1.0/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	cp $< $@
 

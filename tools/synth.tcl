@@ -55,7 +55,7 @@ foreach define $defines { lappend read_args -define $define }
 read_rtl {*}$read_args {*}$files
 
 # Constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff constraints/release-1.0/func.sdc
 
 # The RTL's clock gates stay as written, enabled or not.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
