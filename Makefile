@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 ECO_CONFIG = signoff/srv6_gateway-eco1.toml
 
-.PHONY: all test model-test script-test xcheck function-signoff layout layout-checks netlist-checks netlist-faults revision-pair handoff pictures signoff signoff-record drc
+.PHONY: all test model-test script-test xcheck function-signoff layout layout-checks margins netlist-checks netlist-faults revision-pair handoff pictures signoff signoff-record drc
 
 all: handoff
 
@@ -158,6 +158,30 @@ layout-checks:
 	PORT_DEF=build/flow/$(REV)/srv6_gateway-final.def PORT_SPEF=build/flow/$(REV)/srv6_gateway-final.spef \
 	  openroad -exit -no_init scripts/port_paths.tcl > build/flow/$(REV)/port_paths.log 2>&1 \
 	  || (tail -20 build/flow/$(REV)/port_paths.log; false)
+	$(MAKE) --no-print-directory margins MARGIN_LAYOUT=build/flow/$(REV)/srv6_gateway-final MARGIN_BAD=$(filter base,$(REV))
+
+# Setup and hold checks at the SRAM inputs, and scan_en hold at the apb_clk chain, on one routed layout
+# (MARGIN_LAYOUT, its DEF and SPEF), func at SS and shift at FF side by side. With MARGIN_BAD set, the
+# constraints of tests/cases/margins, which lack both, must fail on it too.
+margins:
+	MARGIN_DEF=$(MARGIN_LAYOUT).def MARGIN_SPEF=$(MARGIN_LAYOUT).spef MARGIN_MODE=func \
+	  openroad -exit -no_init -threads 2 scripts/check_margins.tcl > $(MARGIN_LAYOUT).margins_func.log 2>&1 & func=$$!; \
+	if [ -n "$(MARGIN_BAD)" ]; then \
+	  MARGIN_DEF=$(MARGIN_LAYOUT).def MARGIN_SPEF=$(MARGIN_LAYOUT).spef MARGIN_MODE=shift MARGIN_CONSTRAINTS=tests/cases/margins \
+	    openroad -exit -no_init -threads 2 scripts/check_margins.tcl > $(MARGIN_LAYOUT).margins_bad.log 2>&1 & bad=$$!; \
+	fi; \
+	MARGIN_DEF=$(MARGIN_LAYOUT).def MARGIN_SPEF=$(MARGIN_LAYOUT).spef MARGIN_MODE=shift \
+	  openroad -exit -no_init -threads 2 scripts/check_margins.tcl > $(MARGIN_LAYOUT).margins_shift.log 2>&1; shift_status=$$?; \
+	wait $$func; func_status=$$?; \
+	grep -E '^(PASS|FAIL)' $(MARGIN_LAYOUT).margins_func.log $(MARGIN_LAYOUT).margins_shift.log; \
+	status=0; [ $$func_status -eq 0 ] && [ $$shift_status -eq 0 ] || status=1; \
+	if [ -n "$(MARGIN_BAD)" ]; then \
+	  wait $$bad && { echo "FAIL the bad constraints of tests/cases/margins passed"; status=1; }; \
+	  for check in sram_setup sram_hold scan_en_timed; do \
+	    grep -q "^FAIL  $$check " $(MARGIN_LAYOUT).margins_bad.log || { echo "FAIL no $$check failure with the bad constraints"; status=1; }; \
+	  done; \
+	fi; \
+	exit $$status
 	grep -E '^(PASS|FAIL|NOTE|PORT)' build/flow/$(REV)/port_paths.log
 
 # One revision's layout to GDS, then its checks
@@ -246,6 +270,7 @@ eco-revision-%: | build
 	    || { tail -20 build/eco1/$*/paths_$$corner.log; exit 1; }; \
 	  grep -A1 '^ECO .*slack' build/eco1/$*/paths_$$corner.log | grep -v '^--\|STA-1010'; \
 	done
+	$(MAKE) --no-print-directory margins MARGIN_LAYOUT=build/eco1/$*/srv6_gateway-eco1
 	signoff run $(ECO_CONFIG) -D variant=$* -j 2 --only lock,frozen --out build/signoff/eco1-frozen-$*
 
 # What CI runs: the function checks and both revisions' layouts side by side, each job's output in one

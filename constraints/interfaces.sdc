@@ -11,10 +11,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so every macro arc takes 10% either way.
+# The SRAM views are typical only, so every macro arc takes 10% either way. The setup and hold checks
+# at the macro inputs grow by 10% too (50 ps to 55 ps), which -cell_delay alone leaves out.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # Budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
@@ -44,8 +47,7 @@ set_output_delay {*}$apb_arrival -max 2000 $apb_outputs
 set_output_delay {*}$apb_arrival -min 0 $apb_outputs
 
 # Scan ports, with their shift budget in both modes
-# Chains 0 to 31 shift on core_clk and chain 32 on apb_clk. scan_en is timed on core_clk, and its paths
-# into apb_clk registers are held by the crossing bound below.
+# Chains 0 to 31 shift on core_clk and chain 32 on apb_clk.
 set core_chain_inputs [get_ports {scan_in[*]}]
 set core_chain_outputs [get_ports {scan_out[*]}]
 set apb_chain_input [get_ports {scan_in[32]}]
@@ -62,6 +64,11 @@ set_input_delay {*}$apb_arrival -max 4000 $apb_chain_input
 set_input_delay {*}$apb_arrival -min 0 $apb_chain_input
 set_output_delay {*}$apb_arrival -max 4000 $apb_chain_output
 set_output_delay {*}$apb_arrival -min 0 $apb_chain_output
+
+# scan_en also switches the apb_clk chain, so it is timed against apb_clk as well. The clock-to-clock
+# hold false paths below would otherwise leave its hold at those flops unchecked.
+set_input_delay {*}$apb_arrival -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_arrival -min 0 -add_delay [get_ports scan_en]
 
 # Resets
 # Both resets are asynchronous at the port and pass a reset synchronizer before any logic reads them.

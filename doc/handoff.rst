@@ -331,7 +331,8 @@ each revision, and their order and lengths differ between the revisions.
      - 24,894
 
 In shift mode ``scan_en`` is high and both clocks run at 10 ns. ``constraints/shift.sdc`` sets that
-mode, with the scan budgets above and ``scan_en`` timed on ``core_clk``. In functional mode
+mode, with the scan budgets above and ``scan_en`` timed on both clocks, since it also switches the
+``apb_clk`` chain. In functional mode
 ``scan_en`` must stay at 0, which the functional constraints assume. The ASAP7 scan flop has only
 an inverted output, so a chain may invert between flops. The order and inversions of every chain
 come from the chain listing of the routed database (``make scan-chains REV=...`` writes
@@ -446,7 +447,8 @@ SRAM views
 
 The kit has typical views only (0.70 V, 25 C) for both SRAMs, ``fakeram_256x64`` and
 ``fakeram_256x128``. They serve at every corner with a further 10% derate on every macro arc
-(the 218 ps read becomes 240 ps), and every macro input is held to 55 ps of hold. Every timing and
+(the 218 ps read becomes 240 ps), and every macro input is held to 55 ps of setup and 55 ps of
+hold, the views' 50 ps with the same 10%. Every timing and
 power figure that involves an SRAM is therefore an estimate, in these notes and in the models.
 
 Sign-off

@@ -523,8 +523,8 @@ Timing budgets
 
 All timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets, early and
 late, and hold also at the fast corner. The macro views are typical only, so every macro arc gets
-a further 10% (the 218 ps read becomes 240 ps), and every macro input needs 55 ps of hold at every
-corner.
+a further 10% (the 218 ps read becomes 240 ps). Their setup and hold checks grow by the same 10%,
+so every macro input needs 55 ps of setup and 55 ps of hold at every corner.
 
 .. list-table::
    :header-rows: 1
