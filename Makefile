@@ -158,6 +158,7 @@ layout-checks:
 	PORT_DEF=build/flow/$(REV)/srv6_gateway-final.def PORT_SPEF=build/flow/$(REV)/srv6_gateway-final.spef \
 	  openroad -exit -no_init scripts/port_paths.tcl > build/flow/$(REV)/port_paths.log 2>&1 \
 	  || (tail -20 build/flow/$(REV)/port_paths.log; false)
+	grep -E '^(PASS|FAIL|NOTE|PORT)' build/flow/$(REV)/port_paths.log
 	$(MAKE) --no-print-directory margins MARGIN_LAYOUT=build/flow/$(REV)/srv6_gateway-final MARGIN_BAD=$(filter base,$(REV))
 
 # Setup and hold checks at the SRAM inputs, and scan_en hold at the apb_clk chain, on one routed layout
@@ -182,7 +183,6 @@ margins:
 	  done; \
 	fi; \
 	exit $$status
-	grep -E '^(PASS|FAIL|NOTE|PORT)' build/flow/$(REV)/port_paths.log
 
 # One revision's layout to GDS, then its checks
 revision-%: | build

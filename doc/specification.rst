@@ -553,7 +553,8 @@ so every macro input needs 55 ps of setup and 55 ps of hold at every corner.
      - bounded by ``set_max_delay -ignore_clock_latency``, no hold check
    * - scan ports (shift)
      - 4.0 ns of 10 ns outside
-     - 6 ns
+     - 6 ns, with ``scan_en`` timed on ``core_clk`` at the core chains and on ``apb_clk`` at the
+       ``apb_clk`` chain, hold included
 
 Port budgets count from the mean clock arrival at the registers, so the port registers are
 placed and clocked within 5% of the period (37 ps) of the mean arrival.
