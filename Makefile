@@ -310,12 +310,14 @@ signoff: handoff
 	grep -E '^(PASS|FAIL)' build/drc.log || { tail -20 build/drc.log; status=1; }; \
 	exit $$status
 
-# ECO 1's sign-off runs on both revisions, writing their rows of runs/signoff.csv anew instead of
-# comparing with them. Release 1.0's rows stay as run 10 recorded them, since release 1.0 stays as it
-# was. Only after a change that moves the ECO's figures, and the file is committed with a message that
-# says so.
+# Sign-off runs of both revisions and of ECO 1 on each, writing their rows of runs/signoff.csv anew
+# instead of comparing with them. Only after a change that moves the figures, such as one of the
+# constraints, and the file is committed with a message that says so.
 signoff-record:
 	status=0; \
+	for rev in $(REVISIONS); do \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$$rev -j 8 --record --out build/signoff/full-$$rev || status=1; \
+	done; \
 	for rev in $(REVISIONS); do \
 	  $(MAKE) --no-print-directory eco-revision-$$rev || status=1; \
 	  signoff run $(ECO_CONFIG) -D variant=$$rev -j 8 --record --out build/signoff/full-$$rev-eco1 || status=1; \

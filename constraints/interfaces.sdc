@@ -69,9 +69,6 @@ set_output_delay {*}$apb_arrival -min 0 $apb_chain_output
 # hold false paths below would otherwise leave its hold at those flops unchecked.
 set_input_delay {*}$apb_arrival -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_arrival -min 0 -add_delay [get_ports scan_en]
-# The apb_clk budget serves only the apb_clk chain. The core_clk flops take scan_en on the core_clk
-# budget above, and the crossing bound would time them again from apb_clk without their clock latency.
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Resets
 # Both resets are asynchronous at the port and pass a reset synchronizer before any logic reads them.

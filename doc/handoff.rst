@@ -434,13 +434,14 @@ ran, so every rebuild of a revision gives the SHA-256 of the committed manifest.
   gives.
 - Exceptions with ``-to`` or ``-through`` are left out, and the chip takes them from the SDC view.
   The reset ports' checks are optimistic by the clock insertion, because their bound ignores
-  clock latency.
+  clock latency. So is ``scan_en``'s setup in shift mode, whose ``apb_clk`` budget the crossing's
+  bound also applies to the ``core_clk`` flops.
 - SRAM paths rest on typical-only views (see *SRAM views*).
 
 ``make views`` then compares every port's worst setup and hold slack in each model with flat
 timing of the routed block at the same corner (``make view-timing``). A model passes when each
-slack agrees within 10 ps plus 2% of the path's delay inside the block. The reset ports are left
-out of the comparison, for the reason above.
+slack agrees within 10 ps plus 2% of the path's delay inside the block. The reset ports, and the
+setup of ``scan_en``, are left out of the comparison, for the reason above.
 
 SRAM views
 ==========

@@ -29,6 +29,10 @@ GROUPS = [
 # The share keeps the limit in step with the slower corners, where both grow with the cells' delays.
 # A view of another corner is off by a third or more of each delay, so an FF view against SS flat
 # timing misses by tens to hundreds of ps.
+# scan_en's setup is left out for the same reason: in shift mode its apb_clk budget also reaches the
+# core_clk flops, where the crossing's set_max_delay bounds it (245 ps below its core_clk budget at SS).
+SETUP_LEFT_OUT = ("scan_en",)
+
 TOLERANCE_PS = 10.0
 TOLERANCE_SHARE = 0.02
 
@@ -92,6 +96,8 @@ def main():
         for check, column in (("setup", 1), ("hold", 3)):
             timed = []
             for name in names:
+                if check == "setup" and name in SETUP_LEFT_OUT:
+                    continue
                 if name not in view or view[name][0] != direction:
                     faults.append(f"{label}: {name} is no {direction} of the view")
                     continue
@@ -120,6 +126,9 @@ def main():
                   if name not in compared and (row[1] is not None or row[3] is not None))
     if left:
         print(f"not compared, with a path: {', '.join(left[:8])}{' and more' if len(left) > 8 else ''}")
+    setup_left = sorted(name for name in SETUP_LEFT_OUT if name in compared and flat[name][1] is not None)
+    if setup_left:
+        print(f"setup not compared, with a path: {', '.join(setup_left)}")
 
     faults += [text for share, text in sorted(misses, reverse=True)]
     for fault in faults[:30]:

@@ -90,7 +90,8 @@ set paragraphs [list \
   $budget_text \
   "Exceptions with -to or -through are left out, so take them from the SDC view. The reset ports are\
     bounded without clock latency, which the model cannot hold, so its checks on them are optimistic\
-    by the insertion." \
+    by the insertion. So is the shift setup check of scan_en, whose apb_clk budget that bound also\
+    applies to the core_clk flops." \
   "The SRAMs have typical views only (0.70 V, 25 C), which serve at every corner with a 10% derate,\
     so times on SRAM paths are estimates."]
 set header [join [lmap paragraph $paragraphs { wrap $paragraph }] \n]

@@ -8071,10 +8071,6 @@ set_false_path -hold\
     -from [list [get_ports {apb_rst_n}]\
            [get_ports {core_rst_n}]]
 set_false_path\
-    -from [get_clocks {apb_clk}]\
-    -through [get_ports {scan_en}]\
-    -to [get_clocks {core_clk}]
-set_false_path\
     -from [list [get_ports {scan_in[0]}]\
            [get_ports {scan_in[10]}]\
            [get_ports {scan_in[11]}]\
