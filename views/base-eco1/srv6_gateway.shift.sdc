@@ -3216,6 +3216,8 @@ set_input_delay 0.000 -clock [get_clocks {core_clk}] -min -add_delay -reference_
 set_input_delay 370.000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.u_output.g_group[17].output_register[17]$_DFF_P_/CLK}] [get_ports {hdr_out_tready[2]}]
 set_input_delay 0.000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.u_output.g_group[17].output_register[17]$_DFF_P_/CLK}] [get_ports {hdr_out_tready[3]}]
 set_input_delay 370.000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.u_output.g_group[17].output_register[17]$_DFF_P_/CLK}] [get_ports {hdr_out_tready[3]}]
+set_input_delay 0.000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.request_wdata[24]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 4000.000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.request_wdata[24]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
 set_input_delay 0.000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.u_output.g_group[17].output_register[17]$_DFF_P_/CLK}] [get_ports {scan_en}]
 set_input_delay 4000.000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.u_output.g_group[17].output_register[17]$_DFF_P_/CLK}] [get_ports {scan_en}]
 set_input_delay 0.000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.u_output.g_group[17].output_register[17]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
@@ -12093,8 +12095,12 @@ set_timing_derate -early 0.950
 set_timing_derate -late 1.050
 set_timing_derate -cell_delay -early 0.900 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 set_timing_derate -cell_delay -late 1.100 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
+set_timing_derate -cell_check -early 1.100 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
+set_timing_derate -cell_check -late 1.100 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 set_timing_derate -cell_delay -early 0.900 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -late 1.100 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_check -early 1.100 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_check -late 1.100 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 ###############################################################################
 # Design Rules
 ###############################################################################
