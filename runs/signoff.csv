@@ -5,10 +5,10 @@ srv6_gateway-base,bench_latency_cycles,13
 srv6_gateway-base,cell_area_um2,15115.9
 srv6_gateway-base,core_area_um2,53190.2
 srv6_gateway-base,die_area_um2,54608.5
-srv6_gateway-base,excepted_endpoints,606
+srv6_gateway-base,excepted_endpoints,49302
 srv6_gateway-base,exceptions,9
 srv6_gateway-base,header_rate_g_per_s,2.69906
-srv6_gateway-base,hold_slack_ns,0.007783
+srv6_gateway-base,hold_slack_ns,0.00437
 srv6_gateway-base,max_delays_ns,10.741
 srv6_gateway-base,period_ns,0.741
 srv6_gateway-base,power_mw,232.742
@@ -39,10 +39,10 @@ srv6_gateway-final,bench_latency_cycles,13
 srv6_gateway-final,cell_area_um2,16044.7
 srv6_gateway-final,core_area_um2,53190.2
 srv6_gateway-final,die_area_um2,54608.5
-srv6_gateway-final,excepted_endpoints,606
+srv6_gateway-final,excepted_endpoints,50554
 srv6_gateway-final,exceptions,9
 srv6_gateway-final,header_rate_g_per_s,2.69906
-srv6_gateway-final,hold_slack_ns,0.009009
+srv6_gateway-final,hold_slack_ns,0.008444
 srv6_gateway-final,max_delays_ns,10.741
 srv6_gateway-final,period_ns,0.741
 srv6_gateway-final,power_mw,232.85
