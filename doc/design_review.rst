@@ -101,7 +101,9 @@ misses a limit, and *minor* otherwise.
        inputs (base) and 326 (final), at most 3 on one input, of 8,315 and 8,474 hold buffers in
        all. Worst SS setup slack at the SRAM address pins is +102.3 ps (base) and +88.0 ps
        (final). The routed base design has 94,486 standard cells, over the 72,000 to 78,000 budget, because LANES = 4 is
-       kept for the throughput limit.
+       kept for the throughput limit. The margin check (``make margins``) holds every SRAM input
+       to 55 ps of setup and hold, and sign-off's worst hold at FF, at a class-map SRAM input, is
+       +4.4 ps (base) and +8.4 ps (final) with the constraints of commit a7acf28.
    * - 12
      - The write interlock either starves APB (at full rate some header is always between its
        reads) or, if it waits only while frozen, lets a commit in during the first unfrozen

@@ -205,10 +205,11 @@ new data at an input as early as that mean arrival, and its outputs change no ea
      - 2.85 ns
      - +2,474.7 / +2,437.7 ps
    * - ``scan_in``, ``scan_en``, ``scan_out``, shift mode only
-     - ``core_clk``, and ``apb_clk`` for chain 32
+     - ``core_clk``, and ``apb_clk`` for chain 32 and for ``scan_en``
      - 4.0 ns of 10 ns
      - about 6 ns
-     - +4,014 / +3,996 ps, worst shift path in sign-off (from ``scan_en``)
+     - +3,983 / +3,948 ps, worst shift path in sign-off (from ``scan_en`` on ``apb_clk``, under
+       the crossing bound)
    * - ``core_rst_n``, ``apb_rst_n``
      - none
      - no budget
@@ -455,8 +456,9 @@ power figure that involves an SRAM is therefore an estimate, in these notes and 
 Sign-off
 ========
 
-Both revisions of run 10 pass the whole sign-off run. Its worst slack in each mode and corner,
-with extracted parasitics and the 5% derates, is:
+Both revisions of run 10 pass the whole sign-off run with the constraints of commit a7acf28,
+which time every SRAM input against 55 ps of setup and hold. Its worst slack in each mode and
+corner, with extracted parasitics and the 5% derates, is:
 
 .. list-table:: Worst slack in sign-off, ps, base / final
    :header-rows: 1
@@ -475,21 +477,22 @@ with extracted parasitics and the 5% derates, is:
      - hold
      - +25.1 / +34.0
      - +15.3 / +17.6
-     - +7.8 / +9.0
+     - +4.4 / +8.4
    * - shift
      - setup
-     - +4,014.3 / +3,996.4
-     - +4,633.5 / +4,614.8
-     - +4,938.2 / +4,936.8
+     - +3,982.9 / +3,947.9
+     - +4,613.0 / +4,584.4
+     - +4,916.1 / +4,915.3
    * - shift
      - hold
      - +25.1 / +34.0
      - +15.3 / +17.6
-     - +7.8 / +9.0
+     - +4.4 / +8.4
 
-The worst setup path at SS in both revisions starts at ``hdr_out_tready``, the deparser's ready,
-and the worst hold path at FF is a scan input between two registers of one lane. The worst clock
-slew at TT is 36.9 ps (base) and 41.8 ps (final), against 60 ps.
+The worst setup path at SS starts at ``hdr_out_tready``, the deparser's ready, and ends at an
+input register's ready (base) or a ``tlast`` register (final). The worst hold path at FF ends at an
+input of a class-map SRAM, against its 55 ps hold check. The worst clock slew at TT is 36.9 ps
+(base) and 41.8 ps (final), against 60 ps.
 
 What sign-off estimated, sampled or could not check
 ===================================================

@@ -323,3 +323,23 @@ make target; from run 7 on every layout is built at four threads, whichever targ
      - 0 added
      - 16,045 (cells unchanged)
      - ECO 1 (the flow's extracted timing, at commit c761e39)
+   * - release 1.0, constraints of a7acf28
+     - base
+     - GDS, SIGNOFF PASS (same layout)
+     - +44.6
+     - 0
+     - +4.4
+     - 196
+     - 0
+     - 15,116
+     - SRAM check margin and scan_en hold (sign-off's slack and area)
+   * - release 1.0, constraints of a7acf28
+     - final
+     - GDS, SIGNOFF PASS (same layout)
+     - +72.1
+     - 0
+     - +8.4
+     - 189
+     - 0
+     - 16,045
+     - SRAM check margin and scan_en hold (sign-off's slack and area)
