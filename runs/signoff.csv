@@ -56,10 +56,10 @@ srv6_gateway-final-eco1,bench_latency_cycles,13
 srv6_gateway-final-eco1,cell_area_um2,16044.7
 srv6_gateway-final-eco1,core_area_um2,53190.2
 srv6_gateway-final-eco1,die_area_um2,54608.5
-srv6_gateway-final-eco1,excepted_endpoints,606
+srv6_gateway-final-eco1,excepted_endpoints,50554
 srv6_gateway-final-eco1,exceptions,9
 srv6_gateway-final-eco1,header_rate_g_per_s,2.69906
-srv6_gateway-final-eco1,hold_slack_ns,0.008661
+srv6_gateway-final-eco1,hold_slack_ns,0.008445
 srv6_gateway-final-eco1,max_delays_ns,10.741
 srv6_gateway-final-eco1,period_ns,0.741
 srv6_gateway-final-eco1,power_mw,232.87
