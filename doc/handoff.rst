@@ -384,7 +384,8 @@ views, with the same file names, under ``build/views/REV-eco1``; its pins are he
 table.
 
 ECO 1 passes sign-off on both revisions in whole runs at commit c761e39 (record *ECO 1: MPLS unicast
-from spare cells, on both revisions*), and its small views are committed under ``views/REV-eco1``.
+from spare cells, on both revisions*), and again with the constraints of commit a7acf28 (record *SRAM
+check margin and scan_en hold*). Its small views are committed under ``views/REV-eco1``.
 Release 1.1's release run from a clean checkout is not made yet, so its views are not yet for the
 chip's sign-off.
 
@@ -395,7 +396,7 @@ Hand-off views
 database into ``build/views/REV``, checks them, and writes ``MANIFEST.txt`` with each file's size
 and SHA-256. ``make views-commit REV=...`` copies the small views (the abstract, both SDC views,
 the pin table and the manifest) into ``views/REV`` in the repository, where those of run 10 stand
-now. ``make handoff`` does both revisions and compares their pins.
+now, with the SDC views and timing models written from the constraints of commit a7acf28. ``make handoff`` does both revisions and compares their pins.
 
 .. list-table::
    :header-rows: 1

@@ -343,3 +343,23 @@ make target; from run 7 on every layout is built at four threads, whichever targ
      - 0
      - 16,045
      - SRAM check margin and scan_en hold (sign-off's slack and area)
+   * - ECO 1, constraints of a7acf28
+     - base
+     - metal-only ECO routed, GDS; SIGNOFF PASS (same layout)
+     - +32.6
+     - 0
+     - +4.4
+     - not global routed
+     - 0 added
+     - 15,116 (cells unchanged)
+     - SRAM check margin and scan_en hold (sign-off's slack and area)
+   * - ECO 1, constraints of a7acf28
+     - final
+     - metal-only ECO routed, GDS; SIGNOFF PASS (same layout); flow report listed
+     - +2.5
+     - 0
+     - +8.4
+     - not global routed
+     - 0 added
+     - 16,045 (cells unchanged)
+     - SRAM check margin and scan_en hold (sign-off's slack and area)
