@@ -142,10 +142,14 @@ rises without waiting for ``hdr_out_tready``.
 APB
 ===
 
-The port is APB3 on ``apb_clk``. Every transfer crosses into the core domain, so ``apb_pready``
-stays low for 3 or 4 ``apb_clk`` cycles of the access phase in func mode, and for one more when the
-transfer follows another at once. An access that the write interlock does not hold waits at most
-5 cycles in func mode and at most 17 in shift mode.
+The port is APB3 on ``apb_clk``. Every transfer crosses into the core domain, so away from resets
+``apb_pready`` stays low for 3 or 4 ``apb_clk`` cycles of the access phase in func mode, and for one
+more when the transfer follows another at once. Near a reset the count differs. A transfer during
+a core reset, or in the 8 ``apb_clk`` cycles after ``core_rst_n`` rises, can end with no wait
+cycles. A transfer that a core reset cuts, or the first after ``apb_rst_n`` rises, waits at most 6
+cycles in func mode, and 7 when it is both. An access that the write interlock does not hold
+therefore waits at most 5 cycles in func mode away from resets, at most 7 near them, and at most
+17 in shift mode.
 ``apb_pslverr`` is set, with ``apb_prdata`` of 0, and nothing is changed, for:
 
 - an address that no row below maps, or a lane number of ``LANES`` or more,
@@ -270,7 +274,8 @@ Where requests meet
      - ``PSLVERR``, no effect, tables kept.
    * - Core reset during a transfer
      - ``PSLVERR``, or a normal end with the access made when the core half answered before the
-       reset reached it (up to 4 ``apb_clk`` cycles after ``core_rst_n`` falls). A table entry
+       reset reached it (up to 4 ``apb_clk`` cycles after ``core_rst_n`` falls in func mode, and 7
+       in shift mode). A table entry
        holds the whole old or the whole new word, and the registers hold their reset values after
        the reset.
    * - APB access in the first cycle after ``apb_rst_n`` rises

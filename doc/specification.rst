@@ -499,11 +499,12 @@ An APB transfer that starts within 8 ``apb_clk`` cycles after ``core_rst_n`` ris
 with ``PSLVERR`` and no effect, because the APB half sees the end of the core reset through a
 synchronizer (4 cycles were measured in func mode and 6 in shift mode). A transfer that is cut by a
 core reset ends with ``PSLVERR``, or ends normally with the access made when the core half
-answered before the reset reached it (up to 4 ``apb_clk`` cycles after ``core_rst_n`` falls). A
-transfer that ends with ``PSLVERR`` may already have written its entry, because the reset clears
-the acknowledge on its way back. A table entry is then either the old or the new one, never a
-mix, and the registers hold their reset values after the reset. A header offered in the first cycle after ``core_rst_n`` rises is accepted once
-``hdr_in_tready`` rises, 3 to 5 cycles later.
+answered before the reset reached it (up to 4 ``apb_clk`` cycles after ``core_rst_n`` falls in func
+mode, and 7 in shift mode). A transfer that ends with ``PSLVERR`` may already have written its
+entry, because the reset clears the acknowledge on its way back. A table entry is then either the
+old or the new one, never a mix, and the registers hold their reset values after the reset. A
+header offered in the first cycle after ``core_rst_n`` rises is accepted once ``hdr_in_tready``
+rises, 3 to 5 cycles later.
 
 Test
 ====
