@@ -386,8 +386,9 @@ table.
 ECO 1 passes sign-off on both revisions in whole runs at commit c761e39 (record *ECO 1: MPLS unicast
 from spare cells, on both revisions*), and again with the constraints of commit a7acf28 (record *SRAM
 check margin and scan_en hold*). Its small views are committed under ``views/REV-eco1``.
-Release 1.1's release run from a clean checkout is not made yet, so its views are not yet for the
-chip's sign-off.
+The release run of 1.1 (commit a766d69, record *Release 1.1 run*) rebuilt these views from a clean
+checkout with the SHA-256 of the committed manifests and passed sign-off on all four
+configurations, so they are for the chip's sign-off.
 
 Hand-off views
 ==============

@@ -363,3 +363,43 @@ make target; from run 7 on every layout is built at four threads, whichever targ
      - 0 added
      - 16,045 (cells unchanged)
      - SRAM check margin and scan_en hold (sign-off's slack and area)
+   * - release 1.1
+     - base
+     - GDS, SIGNOFF PASS (release run, same layout)
+     - +44.6
+     - 0
+     - +4.4
+     - 196
+     - 0
+     - 15,116
+     - release 1.1 run, rebuilt from a clean checkout of a766d69 (sign-off's slack and area)
+   * - release 1.1
+     - final
+     - GDS, SIGNOFF PASS (release run, same layout)
+     - +72.1
+     - 0
+     - +8.4
+     - 189
+     - 0
+     - 16,045
+     - release 1.1 run, rebuilt from a clean checkout of a766d69 (sign-off's slack and area)
+   * - release 1.1, ECO 1
+     - base
+     - metal-only ECO routed, GDS; SIGNOFF PASS (release run, same layout)
+     - +32.6
+     - 0
+     - +4.4
+     - not global routed
+     - 0 added
+     - 15,116 (cells unchanged)
+     - release 1.1 run, rebuilt from a clean checkout of a766d69 (sign-off's slack and area)
+   * - release 1.1, ECO 1
+     - final
+     - metal-only ECO routed, GDS; SIGNOFF PASS (release run, same layout); flow report listed
+     - +2.5
+     - 0
+     - +8.4
+     - not global routed
+     - 0 added
+     - 16,045 (cells unchanged)
+     - release 1.1 run, rebuilt from a clean checkout of a766d69 (sign-off's slack and area)
