@@ -433,11 +433,15 @@ reads, and the commit waits until every marked header has issued them, also acro
 Headers accepted later do not delay it. At full rate this wait is at most two cycles.
 
 A frozen lane can hold a marked header for as long as the deparser stalls. The commit then waits
-at most 64 core cycles, counted from its arrival in the lane, 4 to 6 ``core_clk`` cycles after
-the APB half raises its request (at the end of the setup phase, or once the previous transfer's
-acknowledge has fallen). After that it is dropped, counted in ``TIMEOUTS`` and the transfer ends with ``PSLVERR``. A
-commit cancelled by an APB reset is not counted. The staging register keeps its words, so software can repeat the last write. Other lanes, the
-registers and VNI-map accesses are never held up by this wait.
+at most 64 core cycles, counted from its arrival in the lane at the fifth ``core_clk`` edge after
+the APB half raises its request. The request rises at the latest of these ``apb_clk`` edges: the
+one that ends the setup phase, the second after the one at which the previous transfer ended (the
+fourth in shift mode, the fifth where the two clocks' edges coincide), and the third after
+``apb_rst_n`` rises. A transfer refused during a core reset does not count as the previous one.
+After that wait the commit is dropped, counted in ``TIMEOUTS`` and the transfer ends with
+``PSLVERR``. A commit cancelled by an APB reset is not counted. The staging register keeps its
+words, so software can repeat the last write. Other lanes, the registers and VNI-map accesses are
+never held up by this wait.
 
 Clocks and resets
 =================
